@@ -1,0 +1,365 @@
+Palila-TTD specification
+========================
+
+Palila-TTD computes the true-time-delay steering weights of a 1,024-element
+phased array. For each element it forms a delay from the beam direction and the
+element's position, splits the delay into a 10-bit coarse delay-line code and a
+residual, and turns the residual into sixteen 7-bit phase-shifter codes, one for
+each subband, corrected by the element's calibration. The codes of a new beam
+are written to a shadow bank, streamed to the element-channel tiles, and made
+active by the beam-switch strobe.
+
+The block is built in ASAP7 at 1.2 GHz. It holds eight placements of one
+hardened partition, ``ttd_partition``, with 128 elements each, and the top
+logic of ``palila_ttd`` on a south spine and at the west end. Ports and
+registers, with their timing, are in the interface notes (``doc/interface.rst``).
+
+Levels
+------
+
+======================  ==============  ===================  =======================  ======
+level                   module          instances            planned cells            SRAMs
+======================  ==============  ===================  =======================  ======
+top                     ``palila_ttd``  1                    10,000 of its own logic  0
+partition               ``ttd_partition``  ``u_part0`` to ``u_part7``  24,000 at four lanes  4
+======================  ==============  ===================  =======================  ======
+
+``LANES`` (2 to 6, default 4) is the only sizing parameter of the partition.
+The top instantiates the partition without an override, so the default is the
+built value.
+
+Clock, reset and modes
+----------------------
+
+There is one clock, ``clk``, at 1.2 GHz (833.333 ps), the 4.8 GS/s converter
+clock divided by four. It enters at the southwest corner of the die.
+
+There is one reset, ``rst_n``, active low and synchronous. It is registered at
+the west edge, passes the spine midpoint station, and is registered again next
+to each partition's ``rst_n`` pin. Nothing is asynchronous, so the design has no
+clock-domain crossing.
+
+The design has two modes. In ``func`` the clock runs at 833.333 ps. In
+``shift`` the scan enable ``scan_en`` is 1 and ``clk`` runs at 10 ns. Capture
+runs in ``func``. Every flip-flop is a scan flip-flop. Each partition has eight
+chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. At the top, chain ``c``
+passes the top's own flip-flops and then partitions 0 to 7 in turn, and returns
+to ``scan_out[c]``. The SRAMs' chip enables are held low while ``scan_en`` is
+1, so shifting writes nothing into them. The lane clock gates take ``scan_en``
+on their test enable.
+
+Data flow
+---------
+
+A beam is computed in four steps.
+
+#. The host writes the beam table, the subband table and the calibration words
+   over the command link.
+#. A ``REFRESH`` command picks one beam entry. The sequencer broadcasts its
+   direction cosines along the spine, and every partition computes the codes of
+   its 128 elements and writes them into its shadow bank. The command's
+   response is sent when all eight partitions have written their last word.
+#. Each partition then streams the shadow bank to the tiles on its readout port,
+   256 beats of 64 bits, each beat tagged with its bank. When all eight streams
+   have been accepted, the top sets ``armed``.
+#. A strobe that finds ``armed`` set swaps the banks in all eight partitions in
+   the same cycle. ``rdo_bank`` changes in that cycle, and the tiles take it as
+   the beam-switch instant. They already hold the new bank's codes.
+
+The tiles keep one copy of the codes for each bank and select the copy that
+``rdo_bank`` names. Streaming the shadow bank before the switch means that
+every element changes beam in the same cycle. Streaming after the switch, as
+the first plan did, would have left element 127 on the old beam for about 256
+cycles.
+
+Number formats
+--------------
+
+All fields are two's complement where signed. A product or sum below is exact
+unless a bit range is taken.
+
+===================  ======  ========  ===================================================
+quantity             bits    signed    unit
+===================  ======  ========  ===================================================
+``u``, ``v``         16      yes       direction cosine, Q1.15 (2^-15)
+``x``, ``y``         16      yes       element position, ``q = T_c / 64``
+``offset``           16      yes       element delay offset, ``q``
+coarse code          10      no        ``T_c`` = 208.33 ps, one converter sample
+residual ``r``       16      no        ``T_c / 2^16``
+frequency ``F``      16      no        ``f_s / 2^14`` = 292.97 kHz, ``f_s`` = 4.8 GHz
+calibration point    3       no        index ``p`` of the lower phase point
+weight ``w``         8       no        ``w / 256`` of the way from ``P[p]`` to ``P[p+1]``
+phase points ``P``   10      no        one turn / 1024
+phase sums           18      no        one turn / 2^18
+fine code            7       no        one turn / 128
+===================  ======  ========  ===================================================
+
+Delay. For element ``e`` with position ``(x, y)`` and offset, and a beam
+``(u, v)``::
+
+    D      = x*u + y*v + offset * 2^15          (34-bit signed, unit q * 2^-15)
+    coarse = D[30:21]
+    r      = D[20:5]
+
+The coarse code is ``floor(D / 2^21) mod 1024``. The calibration offsets must
+keep ``D`` within ``[0, 2^31)``, since outside that range the coarse code wraps.
+The residual drops the five lowest bits of ``D`` by truncation.
+
+Phase of the residual. For a subband with frequency word ``F``::
+
+    a = (r * F)[29:12]                          (18 bits, modulo one turn)
+
+The residual delay ``r * T_c / 2^16`` at frequency ``F * f_s / 2^14`` is
+``r * F / 2^30`` turns, so bits 29:12 of the 32-bit product are that phase in
+units of 2^-18 turns, modulo one turn.
+
+Calibration phase, with the subband's point ``p`` and weight ``w``::
+
+    p < 7:   d = (P[p+1] - P[p]) mod 1024, read as a signed 10-bit value
+             c = (P[p] * 256 + w * d) mod 2^18
+    p = 7:   c = P[7] * 256                     (the weight is ignored)
+
+The difference taken modulo one turn makes the interpolation take the short
+way across zero. Point 7 has no upper neighbour.
+
+Fine code::
+
+    t    = (a + c) mod 2^18
+    code = ((t + 2^10) >> 11) mod 128           (rounded to the nearest 1/128 turn)
+
+Examples (from the plan review): ``P[3] = 1000``, ``P[4] = 30``, ``w = 128``
+give ``d = 54`` and ``c = 768``, which is 3 in units of ``P``. With ``p = 7``,
+``P[7] = 600`` and ``P[0] = 100``, ``c = 600 * 256`` whatever ``w`` is.
+
+Words
+-----
+
+Calibration word, 128 bits per element, held in the two calibration macros
+(bits 63:0 in ``u_cal_lo``, bits 127:64 in ``u_cal_hi``, both at the element's
+address):
+
+===========  ===========================
+bits         field
+===========  ===========================
+15:0         ``x``
+31:16        ``y``
+47:32        ``offset``
+57:48        ``P[0]``
+48+10i+9:48+10i  ``P[i]``, i = 0 to 7
+127:118      ``P[7]``
+===========  ===========================
+
+Element word, 128 bits per element, in the code store at addresses
+``{element, half}``. Half 0 holds bits 63:0 and half 1 bits 127:64.
+
+===========  ===================================
+bits         field
+===========  ===================================
+7s+6:7s      fine code of subband ``s``, s = 0 to 15
+121:112      coarse code
+127:122      zero
+===========  ===================================
+
+Subband entry (table word): ``F`` in bits 15:0, ``p`` in 18:16, ``w`` in 31:24.
+Bits 23:19 are not stored and read back as zero.
+
+Beam entry (table word): ``u`` in bits 31:16, ``v`` in bits 15:0.
+
+Partition
+---------
+
+The spine interface registers every spine input next to its pin. Data flows
+from the spine pins on the south edge to the readout pins on the north edge.
+
+Calibration store. Two ``fakeram7_128x64`` behind ``ttd_sram_128x64`` wrappers,
+at the same address. A calibration write arrives as four spine beats (bits 31:0
+first). The partition holds the first three and writes the whole word to both
+macros in one cycle when the fourth arrives. A calibration read returns the
+four words on the spine return in four consecutive cycles.
+
+Element issue. A refresh runs in ``R = ceil(128 / LANES)`` rounds of 16 cycles.
+In each round lane ``k`` is given element ``round * LANES + k`` at cycle ``2k``
+of the round, unless that number is 128 or more. The calibration read, the
+delay unit and the code-store write port are therefore each used at most once
+every two cycles.
+
+Delay unit. Two signed 16 by 16 multiplies and the offset, over three pipeline
+stages, then the split into coarse code and residual.
+
+Subband ring. The partition's copy of the subband table, 16 entries, each
+carrying its own 4-bit subband index. During a refresh the ring rotates by one
+entry per cycle, and every lane reads the same tap, so over any 16 consecutive
+cycles a lane sees each subband once. A lane places each code by the index that
+came with the entry. A subband write finds its entry by comparing indices. The
+ring's rotation at the end of a refresh therefore never matters. Reset puts
+entry ``i`` at position ``i`` with all fields zero.
+
+Lanes. A lane holds one element for 16 cycles and produces one fine code each
+cycle, from two multiplies (``r * F`` and ``w * d``), the modulo sum and the
+rounding. The codes are gathered in the lane's assembly register, and the
+complete element word moves to the lane's write register and is written to the
+shadow bank as two halves in two consecutive cycles. Each lane has its own
+clock gate (``ttd_clock_gate``). Its enable is true while the lane holds an
+element, while any of its pipeline, assembly or write stages holds valid data,
+and while the partition is in reset. The valid and write-request flip-flops stay
+on the free clock.
+
+Code store. Two ``fakeram_256x64`` behind ``ttd_sram_256x64`` wrappers, bank A
+(bank 0) and bank B (bank 1). The bank-select register names the active bank;
+the other is the shadow bank. A refresh writes the shadow bank, and the stream
+that follows reads the same macro. The top admits no refresh while a stream
+runs and no switch before the stream ends, so a macro's single port never sees
+a write and a read in one cycle.
+
+Readout. When a refresh has written its last word, the partition streams the
+bank it wrote: 256 beats in element order, half 0 first, with
+``rdo_addr = {bank, element, half}``. A 3-entry output buffer takes
+``rdo_ready`` off the SRAM address path and still gives one beat per cycle, so a
+stream takes 256 cycles while ``rdo_ready`` is high. A read is issued only while
+the beats buffered and in flight number fewer than three.
+
+Return. ``spo_valid`` and ``spo_data`` carry calibration readback words and the
+refresh-done beat. ``spo_busy`` is high from the refresh start until the last
+beat of the stream that follows it has been accepted.
+
+Top
+---
+
+Command decoder and response link. Parses the command packets and answers each
+with exactly one response packet. It is blocking: after the last word of a
+packet ``cmd_ready`` stays low until the last word of the response has been
+accepted.
+
+Beam table. 16 entries of ``u`` and ``v`` in flip-flops.
+
+Subband table. 16 entries of ``F``, ``p`` and ``w`` in flip-flops. Every write
+is also broadcast to the partitions' rings.
+
+Sequencer. Turns commands into spine beats, collects the returns, and keeps the
+``armed`` and ``streaming`` flags. ``streaming`` is set when a refresh is done
+and cleared, with ``armed`` set, once no partition reports ``spo_busy``.
+``armed`` is cleared by a refresh start and by a forwarded strobe.
+
+Strobe unit. Registers ``strobe`` next to its pin and forwards it through the
+midpoint station only while ``armed`` is set. A strobe that finds ``armed``
+clear is dropped and counted.
+
+Spine stations. One register stage at the spine midpoint carries the outbound
+beats, the strobe and the reset, and one carries the return bus (the OR of the
+eight partitions' ``spo_valid`` and ``spo_data``, and of their ``spo_busy``).
+Each partition gets its own ``spi_sel`` wire, decoded at the top, so that every
+instance is identical.
+
+Latency and throughput
+----------------------
+
+Strobe to bank select. Cycle 1 is the west input register, cycle 2 the midpoint
+station with the ``armed`` gate in front of it, cycle 3 the partition's input
+register and cycle 4 the bank-select register, which drives ``rdo_bank``. That
+is 4 cycles against the 6 allowed, and the same cycle in all eight partitions,
+because all of them are fed from the one midpoint station. No station may be
+added toward the far end.
+
+Refresh. The last element is issued at cycle ``16 (R - 1) + 2 (LANES - 1)`` and
+finishes 16 cycles plus the pipeline later. The requirement is
+``2048 / LANES + 64`` cycles, from the accepted ``REFRESH`` header to the first
+word of its response. At four lanes we budget:
+
+=============================  ======
+step                           cycles
+=============================  ======
+rounds and last issue slot     518
+command decoding               3
+spine out (station, input)     2
+calibration read, delay unit   5
+lane pipeline                  5
+element word write             2
+return (output, station, top)  3
+response                       2
+total                          540
+=============================  ======
+
+That leaves 36 cycles against 576. At six lanes the same pipeline needs about
+384 cycles against 405. The stream then adds 256 cycles or more (more while a
+tile holds ``rdo_ready`` low) before ``armed`` is set.
+
+Code-store port. A lane's two writes fall in its own two-cycle slot of the
+round, and refresh writes go only to the shadow macro, which no read uses until
+the refresh is done.
+
+Floorplan
+---------
+
+The die is a strip of about 7:1, first sized at about 846 x 120 um. The eight
+partitions stand in one row along the north edge, each the same abstract placed
+unflipped, with plain 12 um channels between them. A west region of about 24 um
+holds the command decoder, the tables and the sequencer, and a south spine of
+about 16 um runs under the partitions.
+
+The partition outline is first about 92 x 102 um, and is resized at RTL freeze
+to 54% utilization (cells, taps and macros over the core). Code-store bank A
+stands at the northwest corner (mirrored, pins facing east) and bank B at the
+northeast corner (pins facing west). The calibration macros stand at the
+southwest and southeast corners, facing inward in the same way. All macros are
+flush with the core edge and have a 2 um halo. The spine interface and delay
+unit sit at the south centre, the lanes across the middle, and the code-store
+multiplexers and readout registers at the north centre between the banks.
+
+Pins. West edge: ``clk`` at the south end, then ``rst_n``, ``cmd_*``,
+``rsp_*``, ``strobe`` and the scan ports. North edge: ``rdo<i>_*`` directly
+above partition ``i``. The partition has its spine, clock, reset and scan pins
+on its south edge and its readout pins on its north edge.
+
+Layers. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+only power. M6 is horizontal and M7 vertical, so every east-west wire of the
+top, the clock trunk too, runs in the spine.
+
+Clocking
+--------
+
+The top's clock tree is a balanced trunk in the spine. It runs from the
+southwest corner to the spine midpoint, splits twice to the partition pairs and
+once more to each partition's ``clk`` pin, so every partition sees the same
+arrival. The top's own registers get taps delayed to the partitions' arrival
+plus their internal insertion, which the top reads from the partition's timing
+view.
+
+The path to each partition pin is about 806 um. RVT buffers on M6 take about
+45 ps per 100 um at SS, so an RVT trunk would take 410 to 440 ps and land the
+gated lane flip-flops past 595 ps. The trunk therefore uses LVT buffers on M6
+with a double-width, double-spacing rule, at about 32 to 38 ps per 100 um. Our
+budget at SS is 350 ps for the trunk and 190 ps inside a partition to its gated
+lane flip-flops, 545 ps in all, which leaves 50 ps against the 595 ps limit.
+Skew is held to 100 ps at every corner.
+
+Power
+-----
+
+Partition grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6. Top grid:
+the same in the west region and the spine, M7 straps over the partitions landing
+on their M6 straps, and an M8 and M9 mesh. VDD and VSS bumps at about 50 um
+pitch on M9 are the power sources for the drop analysis.
+
+Static IR drop is at most 3% per rail, shared as 1% inside a partition and 2% at
+the top. SRAM power for the drop is 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
+``fakeram7_128x64``, every macro counted active.
+
+Flip-flops are RVT. Synthesis uses RVT and LVT, the clock trunk LVT, so SLVT
+comes only from timing repair. SLVT is held to at most 32% of the cells.
+
+Memories
+--------
+
+=============  =====================  ================  ==============  ================================
+memory         macro                  per partition     size (um)       role
+=============  =====================  ================  ==============  ================================
+calibration    ``fakeram7_128x64``    2                 16.72 x 21.60   one 128-bit word per element
+code store     ``fakeram_256x64``     2                 16.72 x 42.00   one bank each, 256 x 64
+=============  =====================  ================  ==============  ================================
+
+Both are single-port (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``,
+``rd_out``), with a 218 ps read and 50 ps setup and hold. Their pins are on the
+west edge on M4. They have only a typical Liberty view, so sign-off derates them
+by 10%, and every figure that rests on them is an estimate. Our own
+behavioural models write the word (the kit's fakeram model ORs it in) and read
+the old word in a write cycle; with ``ce_in`` low ``rd_out`` holds.

@@ -1,0 +1,69 @@
+kind = "block"
+kit = "asap7"
+cells = 20000                          # twice the planned 10,000 cells of top logic
+
+[limits]
+ir_drop_pct = 2.0                      # the top's share of 3% per rail
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833334                   # 1.2 GHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0                       # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["strobe"]
+modes = ["func"]
+input_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = ["rdo*"]
+modes = ["func"]
+input_ns = [0.0, 0.295]
+output_ns = [0.0, 0.295]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[goal]]
+figure = "bench_refresh_cycles"        # FIGURE refresh_cycles, workload run, four lanes
+max = 576
+
+[[goal]]
+figure = "bench_strobe_cycles"         # FIGURE strobe_cycles, strobe to bank select
+max = 6

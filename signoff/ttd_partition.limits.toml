@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 48000                          # twice the planned 24,000 at four lanes
+
+[limits]
+ir_drop_pct = 1.0                      # the partition's share of 3% per rail
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833334                   # 1.2 GHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0                       # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x64 = 1.5
+fakeram7_128x64 = 1.0
