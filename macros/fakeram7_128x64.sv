@@ -1,0 +1,23 @@
+// Behavioural model of the 128 by 64 single-port SRAM macro, writing rather than ORing.
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [128];
+
+  // A read in a write cycle returns the old word, and rd_out holds while ce_in is low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
