@@ -42,13 +42,17 @@ module ttd_readout (
   end
 
   // OUTPUT BUFFER
+  logic        presented;
   logic        take;
   logic [2:0]  kept;
   logic [2:0]  fill;
   logic [63:0] entry [3];
   logic [7:0]  beat;                   // element and half of the beat on the port
 
-  assign take = buffered[0] & rdo_ready;
+  // The port goes idle as soon as the reset reaches the partition, one edge
+  // before the buffer clears, so no beat is taken while the logic is in reset.
+  assign presented = buffered[0] & ~reset;
+  assign take = presented & rdo_ready;
   assign kept = take ? {1'b0, buffered[2:1]} : buffered;
   assign fill = {kept[1] & ~kept[2], kept[0] & ~kept[1], ~kept[0]} & {3{in_flight}};
 
@@ -81,8 +85,8 @@ module ttd_readout (
   assign finish = take & (beat == 8'd255);
 
   // PORT
-  assign rdo_valid = buffered[0];
-  assign rdo_data = entry[0] & {64{buffered[0]}};
-  assign rdo_addr = {bank, beat} & {9{buffered[0]}};
+  assign rdo_valid = presented;
+  assign rdo_data = entry[0] & {64{presented}};
+  assign rdo_addr = {bank, beat} & {9{presented}};
 
 endmodule
