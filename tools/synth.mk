@@ -1,0 +1,92 @@
+# SYNTHESIS
+SYN_THREADS        ?= $(THREADS)
+SYN_PARTITION_OUT  ?= build/ttd_partition/synth
+SYN_TOP_OUT        ?= build/palila_ttd/synth
+SYN_LANES          ?=
+SYN_PARTITION_VIEW ?=
+SYN_PYTHON         ?= python3
+
+# The sign-off helper that the SDC sources lies two folders above the real
+# path of the signoff command.
+SYN_SIGNOFF_HOME := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
+
+# The RTL files, in order, come from each level's design description.
+syn_files = $(shell $(SYN_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SYN_PARTITION_RTL := $(call syn_files,designs/ttd_partition.json)
+SYN_TOP_RTL       := $(call syn_files,design.json)
+
+syn_words = out=$(1) threads=$(SYN_THREADS) signoff=$(SYN_SIGNOFF_HOME)
+
+.PHONY: synth synth-partition synth-top syn-force eqcheck-partition
+
+synth: synth-partition synth-top
+synth-partition: $(SYN_PARTITION_OUT)/ttd_partition.v
+synth-top: $(SYN_TOP_OUT)/palila_ttd.v
+
+# A settings file changes only when the settings do, so that a new LANES or
+# view rebuilds the netlist without a date check.
+$(SYN_PARTITION_OUT)/settings.txt $(SYN_TOP_OUT)/settings.txt: syn-force
+	@mkdir -p $(@D)
+	@printf '%s\n' 'lanes=$(SYN_LANES)' 'view=$(SYN_PARTITION_VIEW)' 'threads=$(SYN_THREADS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+syn-force:
+
+syn_check_home = test -n "$(SYN_SIGNOFF_HOME)" -a -f "$(SYN_SIGNOFF_HOME)/sdc.tcl" \
+	|| { echo "synthesis: no signoff command on PATH, so the SDC's helper is missing"; exit 1; }
+
+$(SYN_PARTITION_OUT)/ttd_partition.v: tools/synth.tcl constraints/ttd_partition_func.sdc designs/ttd_partition.json \
+                                      $(SYN_PARTITION_RTL) $(SYN_PARTITION_OUT)/settings.txt
+	@$(syn_check_home)
+	@echo "synthesis: ttd_partition$(if $(SYN_LANES), at LANES=$(SYN_LANES))"
+	@$(SYNTH) --run-record $(@D)/ttd_partition.run.json tools/synth.tcl level=partition $(call syn_words,$(@D)) \
+	    $(if $(SYN_LANES),parameter=LANES=$(SYN_LANES)) $(SYN_PARTITION_RTL) > $(@D)/ttd_partition.log 2>&1 \
+	    || { grep -v '^safe|' $(@D)/ttd_partition.log | tail -n 30; echo "synthesis: ttd_partition failed, see $(@D)/ttd_partition.log"; rm -f $@; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/ttd_partition.log
+	@cat $(@D)/ttd_partition.summary.txt
+
+$(SYN_TOP_OUT)/palila_ttd.v: tools/synth.tcl constraints/palila_ttd_func.sdc design.json \
+                             $(SYN_TOP_RTL) $(SYN_PARTITION_VIEW) $(SYN_TOP_OUT)/settings.txt
+	@$(syn_check_home)
+	@echo "synthesis: palila_ttd, partitions as $(if $(SYN_PARTITION_VIEW),their timing view,black boxes)"
+	@$(SYNTH) --run-record $(@D)/palila_ttd.run.json tools/synth.tcl level=top $(call syn_words,$(@D)) \
+	    $(if $(SYN_PARTITION_VIEW),view=$(SYN_PARTITION_VIEW)) $(SYN_TOP_RTL) > $(@D)/palila_ttd.log 2>&1 \
+	    || { grep -v '^safe|' $(@D)/palila_ttd.log | tail -n 30; echo "synthesis: palila_ttd failed, see $(@D)/palila_ttd.log"; rm -f $@; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/palila_ttd.log
+	@cat $(@D)/palila_ttd.summary.txt
+
+# EQUIVALENCE
+# The partition's netlist against its RTL, with scan_en held at 0 and scan_out
+# taken off both sides, since scan is stitched in layout. SYN_EQ_NETLIST can
+# name a later netlist, such as the one after global placement.
+SYN_EQ_NETLIST ?= $(SYN_PARTITION_OUT)/ttd_partition.v
+SYN_EQ_HINTS   ?= $(SYN_PARTITION_OUT)/stages
+SYN_EQ_OUT     ?= build/ttd_partition/eqcheck
+SYN_EQ_WALL    ?= 1800
+SYN_EQ_KIT     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYN_EQ_LIBS    := $(foreach vt,RVT LVT SLVT,$(addprefix $(SYN_EQ_KIT)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+                  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  SEQ_$(vt)_SS_nldm_220123.lib)) \
+                  $(SYN_EQ_KIT)/fakeram7_128x64.lib $(SYN_EQ_KIT)/fakeram_256x64.lib
+SYN_COMMA      := ,
+SYN_EQ_LIST     = $(subst ' ','$(SYN_COMMA) ',$(strip $(foreach lib,$(SYN_EQ_LIBS),'$(lib)')))
+
+# The checker refuses inputs through a link or in its own folder, so it runs
+# in the real folder with its inputs one folder below.
+eqcheck-partition: $(SYN_EQ_NETLIST)
+	@rm -rf $(SYN_EQ_OUT)
+	@mkdir -p $(SYN_EQ_OUT)/in
+	@echo "equivalence: $(SYN_EQ_NETLIST) against the RTL of ttd_partition"
+	@$(SYNTH) ref --top ttd_partition $(addprefix --lib ,$(SYN_EQ_LIBS)) --remove-port scan_out \
+	    --findings $(SYN_EQ_OUT)/in/ref.findings -o $(SYN_EQ_OUT)/in/ref.v $(SYN_PARTITION_RTL) > $(SYN_EQ_OUT)/ref.log 2>&1 \
+	    || { tail -n 20 $(SYN_EQ_OUT)/ref.log; echo "equivalence: the reference failed"; exit 1; }
+	@tclsh tools/eqcheck/remove_port.tcl $(SYN_EQ_NETLIST) $(SYN_EQ_OUT)/in/netlist.v ttd_partition scan_out
+	@if [ -d "$(SYN_EQ_HINTS)" ]; then cp -r $(SYN_EQ_HINTS) $(SYN_EQ_OUT)/in/stages; else mkdir $(SYN_EQ_OUT)/in/stages; fi
+	@sed -e "s|@LIBERTY@|$(SYN_EQ_LIST)|" \
+	    -e 's|@THREADS@|$(SYN_THREADS)|' -e 's|@WALL@|$(SYN_EQ_WALL)|' \
+	    tools/eqcheck/ttd_partition.job.in > $(SYN_EQ_OUT)/job.yaml
+	@cd "$$(realpath $(SYN_EQ_OUT))" && start=$$(date +%s); \
+	    $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	    echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
+	    tail -n 5 run.log; \
+	    [ $$status -eq 0 ] || { echo "equivalence: not proved (exit $$status), see $(SYN_EQ_OUT)/run.log"; exit 1; }
