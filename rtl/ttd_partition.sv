@@ -1,6 +1,6 @@
 // Partition that computes, stores and streams the element words of 128 elements.
 module ttd_partition #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
