@@ -1,0 +1,80 @@
+# BENCH
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := palila_ttd_tb
+BENCH_FILES := tb/palila_ttd_tb.sv
+BENCH_RTL_LIST := tb/rtl.f
+BENCH_RTL := $(shell cat $(BENCH_RTL_LIST))
+BENCH_PERIOD := +period_ns=0.833334
+BENCH_PYTHON ?= python3
+
+# Plusargs of each run. The reset runs also start from random register
+# contents, in Verilator by its plusarg and in the simulator by its option.
+BENCH_RUNS := workload dr1 dr2 dr3 dr4 dr5 reset reset_again errors strobe backpressure
+BENCH_ARGS_workload := +test=workload +seed=1
+BENCH_ARGS_dr1 := +test=dr1 +seed=2
+BENCH_ARGS_dr2 := +test=dr2 +seed=3
+BENCH_ARGS_dr3 := +test=dr3 +seed=4
+BENCH_ARGS_dr4 := +test=dr4 +seed=5
+BENCH_ARGS_dr5 := +test=dr5 +seed=6
+BENCH_ARGS_reset := +test=reset +seed=7 +verilator+rand+reset+2
+BENCH_ARGS_reset_again := +test=reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11
+BENCH_ARGS_errors := +test=errors +seed=8
+BENCH_ARGS_strobe := +test=strobe +seed=9
+BENCH_ARGS_backpressure := +test=backpressure +seed=10
+BENCH_RANDOM_reset := 7
+BENCH_RANDOM_reset_again := 11
+
+BENCH_VERILATOR := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS)
+BENCH_BINARY := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+# A run passes when its last line of its own is BENCH PASS and nothing failed.
+# Lines that start with "- " are the closing report of Verilator.
+define bench_judge
+	@if grep -q -E 'BENCH FAIL|MISMATCH|%Error|Assertion failed|error:' $(1); then \
+	  echo "FAILED $(2), see $(1)"; exit 1; \
+	fi; \
+	if [ "$$(grep -v '^- ' $(1) | grep -v '^$$' | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "FAILED $(2), no closing BENCH PASS in $(1)"; exit 1; \
+	fi; \
+	echo "passed $(2)"
+endef
+
+.PHONY: test bench-verilator bench-sim cases model-test cases-check
+
+test: bench-verilator bench-sim
+
+$(BENCH_BINARY): $(BENCH_RTL_LIST) $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)/verilator
+	$(BENCH_VERILATOR) --top-module $(BENCH_TOP) -f $(BENCH_RTL_LIST) $(BENCH_FILES) \
+	  -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || (tail -n 40 $(BENCH_DIR)/verilator/build.log; exit 1)
+
+bench-verilator: $(addprefix bench-verilator-,$(BENCH_RUNS))
+
+bench-verilator-%: $(BENCH_BINARY)
+	@$(BENCH_BINARY) $(BENCH_ARGS_$*) $(BENCH_PERIOD) > $(BENCH_DIR)/verilator/$*.log 2>&1 \
+	  || (echo "FAILED verilator $*, see $(BENCH_DIR)/verilator/$*.log"; exit 1)
+	$(call bench_judge,$(BENCH_DIR)/verilator/$*.log,verilator $*)
+
+# The simulator runs after every Verilator run has passed.
+bench-sim: $(addprefix bench-sim-,$(BENCH_RUNS))
+
+bench-sim-%: bench-verilator
+	@test -n "$(SIM)" -a -n "$(SIM_FLAGS)" || (echo "FAILED simulator $*: tools/sim.mk not included"; exit 1)
+	@mkdir -p $(BENCH_DIR)/sim
+	@$(SIM) $(SIM_FLAGS) $(if $(BENCH_RANDOM_$*),$(call SIM_RANDOM_START,$(BENCH_RANDOM_$*))) \
+	  -f $(BENCH_RTL_LIST) $(BENCH_FILES) --top $(BENCH_TOP) $(BENCH_ARGS_$*) $(BENCH_PERIOD) > $(BENCH_DIR)/sim/$*.log 2>&1 \
+	  || (echo "FAILED simulator $*, exit code $$?, see $(BENCH_DIR)/sim/$*.log"; exit 1)
+	$(call bench_judge,$(BENCH_DIR)/sim/$*.log,simulator $*)
+
+# VECTORS AND MODEL
+cases:
+	$(BENCH_PYTHON) model/gen_cases.py tests/cases
+
+cases-check:
+	@rm -rf $(BENCH_DIR)/cases
+	$(BENCH_PYTHON) model/gen_cases.py $(BENCH_DIR)/cases
+	diff -r -q tests/cases $(BENCH_DIR)/cases
+
+model-test:
+	$(BENCH_PYTHON) tests/test_model.py
