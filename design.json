@@ -52,7 +52,12 @@
       "+test=errors +seed=8",
       "+test=strobe +seed=9",
       "+test=backpressure +seed=10"
-    ]
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10
   },
   "spec": "doc/plan.rst",
   "model": "model/palila_model.py",

@@ -160,16 +160,14 @@ module palila_ttd_tb;
   int strobe_cycles = 0;
 
   // REPORTING
-  task automatic fail(input string text);
-    if (finished) begin
-      return;
+  // A function, not a task: Verilator's split C++ output fails to compile a
+  // task that takes a string. The edge process ends the run at the limit.
+  function automatic void fail(input string text);
+    if (!finished) begin
+      errors++;
+      $display("MISMATCH at cycle %0d: %s", cycle, text);
     end
-    errors++;
-    $display("MISMATCH at cycle %0d: %s", cycle, text);
-    if (errors >= ERROR_LIMIT) begin
-      finish_run();
-    end
-  endtask
+  endfunction
 
   task automatic finish_run();
     if (finished) begin
@@ -231,6 +229,9 @@ module palila_ttd_tb;
     rsp_fire = rsp_valid && rsp_ready;
     if (cycle > RUN_LIMIT) begin
       fail("watchdog: run limit reached");
+      finish_run();
+    end
+    if (errors >= ERROR_LIMIT) begin
       finish_run();
     end
 
