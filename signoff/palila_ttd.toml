@@ -26,7 +26,7 @@ model = ["macros/fakeram_256x64.sv"]
 name = "ttd_partition"
 lef = "build/ttd_partition/views/ttd_partition.lef"
 gds = "build/ttd_partition/final/ttd_partition.gds"
-lib = { slow = "build/ttd_partition/views/ttd_partition_ss.lib", typical = "build/ttd_partition/views/ttd_partition_tt.lib", fast = "build/ttd_partition/views/ttd_partition_ff.lib" }
+lib = { slow = "build/ttd_partition/views/ttd_partition_SS.lib", typical = "build/ttd_partition/views/ttd_partition_TT.lib", fast = "build/ttd_partition/views/ttd_partition_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
