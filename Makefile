@@ -5,6 +5,8 @@ BUILD := build
 
 include tools/tools.mk
 -include tb/bench.mk
+-include tb/checks.mk
+-include scripts/checks.mk
 -include flow/partition/partition.mk
 -include flow/top/top.mk
 

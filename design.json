@@ -41,17 +41,17 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=dr1 +seed=2",
-      "+test=dr2 +seed=3",
-      "+test=dr3 +seed=4",
-      "+test=dr4 +seed=5",
-      "+test=dr5 +seed=6",
-      "+test=reset +seed=7 +verilator+rand+reset+2",
-      "+test=reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=errors +seed=8",
-      "+test=strobe +seed=9",
-      "+test=backpressure +seed=10"
+      "+test=workload +seed=1 +lanes=6",
+      "+test=dr1 +seed=2 +lanes=6",
+      "+test=dr2 +seed=3 +lanes=6",
+      "+test=dr3 +seed=4 +lanes=6",
+      "+test=dr4 +seed=5 +lanes=6",
+      "+test=dr5 +seed=6 +lanes=6",
+      "+test=reset +seed=7 +lanes=6 +verilator+rand+reset+2",
+      "+test=reset +seed=11 +lanes=6 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=errors +seed=8 +lanes=6",
+      "+test=strobe +seed=9 +lanes=6",
+      "+test=backpressure +seed=10 +lanes=6"
     ],
     "data": [
       "tests/cases"

@@ -10,17 +10,17 @@ BENCH_PYTHON ?= python3
 # Plusargs of each run. The reset runs also start from random register
 # contents, in Verilator by its plusarg and in the simulator by its option.
 BENCH_RUNS := workload dr1 dr2 dr3 dr4 dr5 reset reset_again errors strobe backpressure
-BENCH_ARGS_workload := +test=workload +seed=1
-BENCH_ARGS_dr1 := +test=dr1 +seed=2
-BENCH_ARGS_dr2 := +test=dr2 +seed=3
-BENCH_ARGS_dr3 := +test=dr3 +seed=4
-BENCH_ARGS_dr4 := +test=dr4 +seed=5
-BENCH_ARGS_dr5 := +test=dr5 +seed=6
-BENCH_ARGS_reset := +test=reset +seed=7 +verilator+rand+reset+2
-BENCH_ARGS_reset_again := +test=reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11
-BENCH_ARGS_errors := +test=errors +seed=8
-BENCH_ARGS_strobe := +test=strobe +seed=9
-BENCH_ARGS_backpressure := +test=backpressure +seed=10
+BENCH_ARGS_workload := +test=workload +seed=1 +lanes=6
+BENCH_ARGS_dr1 := +test=dr1 +seed=2 +lanes=6
+BENCH_ARGS_dr2 := +test=dr2 +seed=3 +lanes=6
+BENCH_ARGS_dr3 := +test=dr3 +seed=4 +lanes=6
+BENCH_ARGS_dr4 := +test=dr4 +seed=5 +lanes=6
+BENCH_ARGS_dr5 := +test=dr5 +seed=6 +lanes=6
+BENCH_ARGS_reset := +test=reset +seed=7 +lanes=6 +verilator+rand+reset+2
+BENCH_ARGS_reset_again := +test=reset +seed=11 +lanes=6 +verilator+rand+reset+2 +verilator+seed+11
+BENCH_ARGS_errors := +test=errors +seed=8 +lanes=6
+BENCH_ARGS_strobe := +test=strobe +seed=9 +lanes=6
+BENCH_ARGS_backpressure := +test=backpressure +seed=10 +lanes=6
 BENCH_RANDOM_reset := 7
 BENCH_RANDOM_reset_again := 11
 
@@ -66,6 +66,34 @@ bench-sim-%: bench-verilator
 	  -f $(BENCH_RTL_LIST) $(BENCH_FILES) --top $(BENCH_TOP) $(BENCH_ARGS_$*) $(BENCH_PERIOD) > $(BENCH_DIR)/sim/$*.log 2>&1 \
 	  || (echo "FAILED simulator $*, exit code $$?, see $(BENCH_DIR)/sim/$*.log"; exit 1)
 	$(call bench_judge,$(BENCH_DIR)/sim/$*.log,simulator $*)
+
+# FOUR LANES
+# The workload on a copy of the RTL whose partition is built with four lanes,
+# the lane count at which the specification gives the 576-cycle refresh.
+LANES4_DIR := $(BENCH_DIR)/lanes4
+LANES4_BINARY := $(LANES4_DIR)/verilator/V$(BENCH_TOP)
+
+.PHONY: test-lanes4
+
+$(LANES4_BINARY): $(BENCH_RTL_LIST) $(BENCH_RTL) $(BENCH_FILES)
+	@rm -rf $(LANES4_DIR)
+	@mkdir -p $(LANES4_DIR)/rtl $(LANES4_DIR)/verilator
+	sed -E 's/^(  parameter int LANES = )[0-9]+$$/\14/' rtl/ttd_partition.sv > $(LANES4_DIR)/rtl/ttd_partition.sv
+	@grep -q -x '  parameter int LANES = 4' $(LANES4_DIR)/rtl/ttd_partition.sv \
+	  || (echo "FAILED four lanes: no LANES default to change in rtl/ttd_partition.sv"; exit 1)
+	sed 's#^rtl/ttd_partition.sv$$#$(LANES4_DIR)/rtl/ttd_partition.sv#' $(BENCH_RTL_LIST) > $(LANES4_DIR)/rtl.f
+	@grep -q -x '$(LANES4_DIR)/rtl/ttd_partition.sv' $(LANES4_DIR)/rtl.f \
+	  || (echo "FAILED four lanes: rtl/ttd_partition.sv not in $(BENCH_RTL_LIST)"; exit 1)
+	$(BENCH_VERILATOR) --top-module $(BENCH_TOP) -f $(LANES4_DIR)/rtl.f $(BENCH_FILES) \
+	  -Mdir $(LANES4_DIR)/verilator -o V$(BENCH_TOP) > $(LANES4_DIR)/verilator/build.log 2>&1 \
+	  || (tail -n 40 $(LANES4_DIR)/verilator/build.log; exit 1)
+
+test-lanes4: $(LANES4_BINARY)
+	@$(LANES4_BINARY) +test=workload +seed=1 +lanes=4 $(BENCH_PERIOD) > $(LANES4_DIR)/workload.log 2>&1 \
+	  || (echo "FAILED four lanes, see $(LANES4_DIR)/workload.log"; exit 1)
+	$(call bench_judge,$(LANES4_DIR)/workload.log,workload at four lanes)
+	@grep -q 'at 4 lanes' $(LANES4_DIR)/workload.log || (echo "FAILED four lanes: limit not taken from +lanes=4"; exit 1)
+	@grep '^FIGURE refresh_cycles ' $(LANES4_DIR)/workload.log || (echo "FAILED four lanes: no FIGURE refresh_cycles"; exit 1)
 
 # VECTORS AND MODEL
 cases:

@@ -4,7 +4,6 @@ module palila_ttd_tb;
   localparam int ELEMENTS = 128;
   localparam int BEATS = 2 * ELEMENTS;
   localparam int SLOTS = 8;                  // element-word images held at once
-  localparam int REFRESH_LIMIT = 576;        // 2048 / LANES + 64 at the built four lanes
   localparam int STROBE_LATENCY = 4;
   localparam int WAIT_LIMIT = 60000;         // cycles any one directive may wait
   localparam int RUN_LIMIT = 120000;         // cycles of a whole run
@@ -19,6 +18,8 @@ module palila_ttd_tb;
   int errors = 0;
   bit finished = 1'b0;
   bit verbose = 1'b0;
+  int lanes = 0;                             // built LANES, from +lanes
+  int refresh_limit = 0;                     // 2048 / lanes + 64
 
   // PORTS
   logic rst_n = 1'b0;
@@ -151,6 +152,13 @@ module palila_ttd_tb;
   bit part_started = 1'b0;
   logic judge = 1'b0;                      // handshake rules apply at this edge
 
+  // Tiles. Each partition's tiles keep one copy of every element word per
+  // bank, filled from the beats taken, and tile_stream names the stream that
+  // wrote each half word (-1 for none).
+  int tile_stream [PARTITIONS][2][BEATS];
+  int tile_complete [PARTITIONS][2];       // newest stream taken whole into each bank
+  int tile_switches = 0;
+
   // Figures.
   bit refresh_pending = 1'b0;
   int refresh_edge = 0;
@@ -183,6 +191,8 @@ module palila_ttd_tb;
     end
     $display("run %s: %0d cycles, %0d refreshes, %0d streams per partition (%0d at full rate), %0d switches",
              test_name, cycle, refresh_count, streams_taken, full_rate_streams, strobe_count);
+    $display("tile copies checked at %0d bank changes of single partitions, refresh limit %0d cycles at %0d lanes",
+             tile_switches, refresh_limit, lanes);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -455,8 +465,9 @@ module palila_ttd_tb;
         if (cycle - refresh_edge > refresh_cycles) begin
           refresh_cycles = cycle - refresh_edge;
         end
-        if (cycle - refresh_edge > REFRESH_LIMIT) begin
-          fail($sformatf("REFRESH answered after %0d cycles", cycle - refresh_edge));
+        if (cycle - refresh_edge > refresh_limit) begin
+          fail($sformatf("REFRESH answered after %0d cycles, limit %0d at %0d lanes",
+                         cycle - refresh_edge, refresh_limit, lanes));
         end
       end
     end
@@ -536,11 +547,13 @@ module palila_ttd_tb;
       fail($sformatf("partition %0d element %0d half %0d: data %016x, expected %016x",
                      i, element, half, rdo_data[i], data));
     end
+    tile_stream[i][int'(rdo_addr[i][8] === 1'b1)][beat_index[i]] = stream_head[i];
     if (beat_index[i] == 0) begin
       first_beat_edge[i] = cycle;
     end
     beat_index[i]++;
     if (beat_index[i] == BEATS) begin
+      tile_complete[i][int'(rdo_addr[i][8] === 1'b1)] = stream_head[i];
       if (!stream_waited[i] && cycle - first_beat_edge[i] != BEATS - 1) begin
         fail($sformatf("partition %0d: stream took %0d cycles with rdo_ready high",
                        i, cycle - first_beat_edge[i] + 1));
@@ -572,6 +585,13 @@ module palila_ttd_tb;
       last_strobe_edge = cycle;
     end
     toggled = (rdo_bank !== bank_last);
+    if (!quiet && !$isunknown(rdo_bank)) begin
+      for (int i = 0; i < PARTITIONS; i++) begin
+        if (rdo_bank[i] !== bank_last[i]) begin
+          check_tiles(i, int'(rdo_bank[i]));
+        end
+      end
+    end
     if (!quiet && toggled) begin
       if (rdo_bank !== 8'h00 && rdo_bank !== 8'hff) begin
         fail($sformatf("rdo_bank changed to %02x, not in all partitions at once", rdo_bank));
@@ -604,6 +624,41 @@ module palila_ttd_tb;
     end
     bank_last = rdo_bank;
   endtask
+
+  // TILE COPIES AT THE SWITCH
+  // The tiles switch to the new active bank in the cycle that rdo_bank changes,
+  // so every word of their copy of that bank must come from the newest stream
+  // into it, and that stream must be newer than the other bank's.
+  function automatic void check_tiles(input int i, input int bank);
+    int newest;
+    int stale;
+    tile_switches++;
+    newest = tile_complete[i][bank];
+    if (beat_index[i] != 0) begin
+      fail($sformatf("partition %0d switched to bank %0d with %0d beats of a stream taken", i, bank, beat_index[i]));
+    end
+    for (int s = stream_head[i]; s < stream_tail; s++) begin
+      if (stream_bank[s % SLOTS] == bank) begin
+        fail($sformatf("partition %0d switched to bank %0d before its stream %0d was taken", i, bank, s));
+      end
+    end
+    if (newest < 0) begin
+      fail($sformatf("partition %0d switched to bank %0d, which the tiles never had a whole stream of", i, bank));
+    end else if (newest < tile_complete[i][1 - bank]) begin
+      fail($sformatf("partition %0d switched to bank %0d, whose newest whole stream (%0d) is older than bank %0d's (%0d)",
+                     i, bank, newest, 1 - bank, tile_complete[i][1 - bank]));
+    end
+    stale = 0;
+    for (int k = 0; k < BEATS; k++) begin
+      if (tile_stream[i][bank][k] != newest) begin
+        stale++;
+      end
+    end
+    if (stale > 0 && newest >= 0) begin
+      fail($sformatf("partition %0d switched to bank %0d with %0d of its %0d words in the tiles not from stream %0d",
+                     i, bank, stale, BEATS, newest));
+    end
+  endfunction
 
   // HANDSHAKE RULES
   for (genvar i = 0; i < PARTITIONS; i++) begin : g_readout
@@ -723,6 +778,11 @@ module palila_ttd_tb;
 
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("lanes=%d", lanes) || lanes < 2 || lanes > 6) begin
+      $display("BENCH FAIL: +lanes must give the built LANES, 2 to 6");
+      $finish;
+    end
+    refresh_limit = 2048 / lanes + 64;
     file = $fopen({"tests/cases/", test_name, ".vec"}, "r");
     if (file == 0) begin
       $display("BENCH FAIL: no vector file tests/cases/%s.vec", test_name);
@@ -733,6 +793,12 @@ module palila_ttd_tb;
       beat_index[i] = 0;
       first_beat_edge[i] = 0;
       stream_waited[i] = 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        tile_complete[i][b] = -1;
+        for (int k = 0; k < BEATS; k++) begin
+          tile_stream[i][b][k] = -1;
+        end
+      end
     end
 
     while (!finished) begin
