@@ -17,7 +17,7 @@ SYN_TOP_RTL       := $(call syn_files,design.json)
 
 syn_words = out=$(1) threads=$(SYN_THREADS) signoff=$(SYN_SIGNOFF_HOME)
 
-.PHONY: synth synth-partition synth-top syn-force eqcheck-partition
+.PHONY: synth synth-partition synth-top syn-force equivalence-partition
 
 synth: synth-partition synth-top
 synth-partition: $(SYN_PARTITION_OUT)/ttd_partition.v
@@ -73,7 +73,7 @@ SYN_EQ_LIST     = $(subst ' ','$(SYN_COMMA) ',$(strip $(foreach lib,$(SYN_EQ_LIB
 
 # The checker refuses inputs through a link or in its own folder, so it runs
 # in the real folder with its inputs one folder below.
-eqcheck-partition: $(SYN_EQ_NETLIST)
+equivalence-partition: $(SYN_EQ_NETLIST)
 	@rm -rf $(SYN_EQ_OUT)
 	@mkdir -p $(SYN_EQ_OUT)/in
 	@echo "equivalence: $(SYN_EQ_NETLIST) against the RTL of ttd_partition"
