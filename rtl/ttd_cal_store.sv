@@ -24,7 +24,11 @@ module ttd_cal_store (
     if (reset) begin
       assembly <= 96'd0;
     end else if (beat_write && !last_beat) begin
-      assembly[32 * beat_address[8:7] +: 32] <= beat_data;
+      for (int b = 0; b < 3; b++) begin
+        if (beat_address[8:7] == 2'(b)) begin
+          assembly[32 * b +: 32] <= beat_data;
+        end
+      end
     end
   end
 

@@ -165,9 +165,14 @@ module ttd_lane (
   assign phase_rounded = residual_phase + calibration_phase + 18'd1024;
   assign code = phase_rounded[17:11];
 
+  // Each code slot is written under its own compare. A part-select at a
+  // variable index comes out of Yosys in a form that Verilator computes
+  // wrongly, which broke the mutant runs.
   always_ff @(posedge gated_clk) begin
-    if (phase_valid) begin
-      codes[7 * phase_index +: 7] <= code;
+    for (int s = 0; s < 16; s++) begin
+      if (phase_valid && phase_index == 4'(s)) begin
+        codes[7 * s +: 7] <= code;
+      end
     end
   end
 
