@@ -1,5 +1,5 @@
 # SYNTHESIS
-SYN_THREADS        ?= $(THREADS)
+SYN_THREADS        := 4
 SYN_PARTITION_OUT  ?= build/ttd_partition/synth
 SYN_TOP_OUT        ?= build/palila_ttd/synth
 SYN_LANES          ?=
