@@ -75,19 +75,96 @@ $(PART_PLACE)/%.odb: $(PART_PLACE)/%.sum
 
 part-force:
 
+# ROUTING
+PART_ROUTE := build/ttd_partition/route
+PART_FINAL := build/ttd_partition/final
+
+PART_CTS_BUFFERS     ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+PART_CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
+PART_CTS_SLEW        ?= 60
+PART_HOLD_MARGIN     ?= 10
+PART_CLOCK_LAYERS    ?= M4-M6
+PART_GRT_ADJUSTMENT  ?= 0.25
+PART_DRT_ITERATIONS  ?= 64
+PART_FILLERS         ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PART_PHYSICAL_CELLS  ?= TAPCELL_ASAP7_75t_R $(PART_FILLERS)
+
+PART_SETTINGS_6_cts   := PART_ROUTE PART_SDC PART_CTS_BUFFERS PART_CTS_ROOT_BUFFER PART_CTS_SLEW \
+                         PART_SETUP_MARGIN PART_HOLD_MARGIN
+PART_SETTINGS_7_grt   := PART_ROUTE PART_SDC PART_CLOCK_LAYERS PART_GRT_ADJUSTMENT PART_SETUP_MARGIN \
+                         PART_HOLD_MARGIN
+PART_SETTINGS_8_drt   := PART_ROUTE PART_SDC PART_CLOCK_LAYERS PART_DRT_ITERATIONS
+PART_SETTINGS_9_fill  := PART_ROUTE PART_FILLERS
+PART_SETTINGS_10_eco  := PART_ROUTE PART_SDC PART_CLOCK_LAYERS PART_HOLD_MARGIN PART_FILLERS PART_DRT_ITERATIONS
+PART_SETTINGS_11_final := PART_ROUTE PART_FINAL PART_SDC PART_PHYSICAL_CELLS
+
+PART_ROUTE_STAGES := 6_cts 7_grt 8_drt 9_fill 10_eco
+
+.PHONY: route-partition gds-partition signoff-partition $(addprefix route-partition-,$(PART_ROUTE_STAGES))
+
+route-partition: $(PART_FINAL)/11_final.odb
+$(foreach stage,$(PART_ROUTE_STAGES),$(eval route-partition-$(stage): $(PART_ROUTE)/$(stage).odb))
+
+$(PART_ROUTE)/6_cts.sum: $(PART_PLACE)/5_dpl.odb $(PART_SDC) $(PART_FLOW)/6_cts.tcl
+$(PART_ROUTE)/7_grt.sum: $(PART_ROUTE)/6_cts.odb $(PART_SDC) $(PART_FLOW)/7_grt.tcl
+$(PART_ROUTE)/8_drt.sum: $(PART_ROUTE)/7_grt.odb $(PART_SDC) $(PART_FLOW)/8_drt.tcl
+$(PART_ROUTE)/9_fill.sum: $(PART_ROUTE)/8_drt.odb $(PART_FLOW)/9_fill.tcl
+$(PART_ROUTE)/10_eco.sum: $(PART_ROUTE)/9_fill.odb $(PART_SDC) $(PART_FLOW)/10_eco.tcl
+$(PART_FINAL)/11_final.sum: $(PART_ROUTE)/10_eco.odb $(PART_SDC) $(PART_FLOW)/11_final.tcl
+
+# The routing stages time the slow and the fast corner in one session, and
+# share the placement stages' checksums and checks.
+define part_stage_sum
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out part-force,$^); printf '%s\n' $(call part_env,$*); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define part_stage_run
+@echo "partition layout: $*"
+@start=$$(date +%s); log=$(@D)/$*.log; \
+env $(call part_env,$*) $(PNR) $(PART_FLOW)/$*.tcl > $$log 2>&1 \
+    || { tail -n 40 $$log; echo "partition layout: $* failed, see $$log"; rm -f $@; exit 1; }; \
+if grep -E '$(PART_UNMATCHED)' $$log; then \
+    echo "partition layout: $* has constraints that match nothing"; rm -f $@; exit 1; fi; \
+echo "partition layout: $* took $$(( $$(date +%s) - start )) s" | tee -a $$log
+endef
+
+$(PART_ROUTE)/%.sum: $(PART_FLOW)/load_corners.tcl part-force
+	$(part_stage_sum)
+
+$(PART_FINAL)/%.sum: $(PART_FLOW)/load_corners.tcl part-force
+	$(part_stage_sum)
+
+$(PART_ROUTE)/%.odb: $(PART_ROUTE)/%.sum
+	$(part_stage_run)
+
+$(PART_FINAL)/%.odb: $(PART_FINAL)/%.sum
+	$(part_stage_run)
+
+$(PART_FINAL)/ttd_partition.def $(PART_FINAL)/ttd_partition.v $(PART_FINAL)/ttd_partition.spef: $(PART_FINAL)/11_final.odb ;
+
+# GDS
+# The SRAMs have no layout and stay black boxes.
+PART_GDS_FILES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds-partition: $(PART_FINAL)/ttd_partition.gds
+
+$(PART_FINAL)/ttd_partition.gds: $(PART_FINAL)/ttd_partition.def $(PART_FLOW)/merge_gds.py
+	$(PART_PYTHON) $(PART_FLOW)/merge_gds.py --def $< --top ttd_partition \
+	    $(addprefix --lef ,$(PART_LEFS)) $(addprefix --gds ,$(PART_GDS_FILES)) \
+	    --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --black-box 'fakeram.*' \
+	    --output $@ > $(PART_FINAL)/gds.log 2>&1 || { tail -n 20 $(PART_FINAL)/gds.log; rm -f $@; exit 1; }
+
 # VIEWS
-# One session a corner. The SS session also writes the abstract.
-PART_VIEWS_SDC := $(PART_VIEWS)/ttd_partition_views.sdc
-PART_SETTINGS_views := PART_VIEWS PART_VIEWS_SDC
+# One session a corner, from the routed design and its extracted wires. The
+# SS session also writes the abstract.
+PART_SETTINGS_views := PART_VIEWS PART_FINAL PART_SDC
 
 views-partition: $(PART_VIEWS)/ttd_partition.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/ttd_partition_$(corner).lib)
 
-$(PART_VIEWS_SDC): $(PART_SDC) part-force
-	@mkdir -p $(@D)
-	@awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } { if (!/\\$$/) skip = 0 }' $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(PART_VIEWS)/ttd_partition_%.sum: $(PART_PLACE)/5_dpl.odb $(PART_VIEWS_SDC) $(PART_FLOW)/views.tcl $(PART_FLOW)/load.tcl part-force
+$(PART_VIEWS)/ttd_partition_%.sum: $(PART_FINAL)/11_final.odb $(PART_FINAL)/ttd_partition.spef $(PART_SDC) \
+                                   $(PART_FLOW)/views.tcl $(PART_FLOW)/load.tcl part-force
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out part-force,$^); printf '%s\n' $(call part_env,views); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -100,13 +177,24 @@ $(PART_VIEWS)/ttd_partition_%.lib: $(PART_VIEWS)/ttd_partition_%.sum
 	env $(call part_env,views) PART_CORNER=$* $(PNR) $(PART_FLOW)/views.tcl \
 	    > $(PART_VIEWS)/views_$*.log 2>&1 || { tail -n 40 $(PART_VIEWS)/views_$*.log; exit 1; }
 
-# PICTURE
-picture-partition: $(PART_PLACE)/partition_placed.png
+# PICTURES
+part_picture = env QT_QPA_PLATFORM=offscreen PART_PICTURE_DEF=$< PART_PICTURE=$@ PART_PICTURE_NETS=$(1) PART_PICTURE_WIDTH=$(2) \
+    openroad -threads $(THREADS) -no_init -no_splash -exit $(PART_FLOW)/picture.tcl > $(@D)/picture.log 2>&1 \
+    || { tail -n 20 $(@D)/picture.log; exit 1; }
 
-$(PART_PLACE)/partition_placed.png: $(PART_PLACE)/5_dpl.odb $(PART_FLOW)/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PART_PLACE=$(PART_PLACE) \
-	    openroad -threads $(THREADS) -no_init -no_splash -exit $(PART_FLOW)/picture.tcl > $(PART_PLACE)/picture.log 2>&1 \
-	    || { tail -n 20 $(PART_PLACE)/picture.log; exit 1; }
+picture-partition: $(PART_PLACE)/partition_placed.png $(PART_FINAL)/partition_routed.png
+
+$(PART_PLACE)/partition_placed.png: $(PART_PLACE)/5_dpl.def $(PART_FLOW)/picture.tcl
+	$(call part_picture,0,1200)
+
+$(PART_FINAL)/partition_routed.png: $(PART_FINAL)/ttd_partition.def $(PART_FLOW)/picture.tcl
+	$(call part_picture,1,600)
+
+$(PART_PLACE)/5_dpl.def: $(PART_PLACE)/5_dpl.odb ;
+
+# SIGN-OFF
+signoff-partition: gds-partition views-partition $(PART_FINAL)/partition_routed.png
+	signoff run signoff/ttd_partition.toml -j $(THREADS)
 
 # FLOORPLAN AND SCAN TARGETS
 PART_PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -5,7 +5,12 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram7_128x64.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_def $::env(PART_PLACE)/5_dpl.def
+read_def $::env(PART_PICTURE_DEF)
 
-# The supply grid covers the cells at this size, so it is left out.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PART_PLACE)/partition_placed.png
+# The supply grid covers the cells at this size, so it is left out. Signal
+# wires are shown only once the design is routed.
+save_image -width $::env(PART_PICTURE_WIDTH) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option [list Nets/Signal $::env(PART_PICTURE_NETS)] \
+    -display_option [list Nets/Clock $::env(PART_PICTURE_NETS)] \
+    $::env(PART_PICTURE)
