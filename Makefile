@@ -14,5 +14,18 @@ include tools/tools.mk
 help:
 	@echo "make test        bench runs on the RTL"
 	@echo "make synth       netlists of both levels"
-	@echo "make place       partition and top through detailed placement"
+	@echo "make place-partition place-top   both levels through detailed placement"
 	@echo "make signoff     every level to GDS, then the sign-off command"
+
+# SIGN-OFF
+# Both levels from the sources to GDS, the sign-off command at each level, and
+# our own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS := test test-lanes4 four-state signoff-partition signoff-top \
+                 check-floorplan-placed own-checks scan-shift own-checks-bad-input
+
+.PHONY: signoff
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "=== $$step FAILED"; status=1; }; \
+	done; exit $$status

@@ -9,7 +9,7 @@ PART_PYTHON  ?= python3
 # Settings by stage. A stage runs again only when the checksum of its inputs
 # (previous checkpoint, script, settings) changes, not when a date does.
 PART_ROUTING_LAYERS ?= M2-M6
-PART_DIE_WIDTH      ?= 100
+PART_DIE_WIDTH      ?= 102
 PART_DIE_HEIGHT     ?= 109
 PART_CORE_MARGINS   ?= 2.16 2.16 0.432 0.432
 PART_MACRO_HALO     ?= 2
