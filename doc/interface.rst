@@ -31,9 +31,11 @@ port                       dir    width   side   function
 ``scan_out``               out    8       west   scan chain outputs
 =========================  =====  ======  =====  ===================================================
 
-In ``func`` every input except ``clk`` and ``scan_*`` is sampled by a register
-next to its pin, and every output except ``rdo<i>_bank`` comes from a register
-through at most a gate that forces it low during reset or while not valid.
+In ``func`` every input except ``clk`` and ``scan_*`` reaches a register near
+its pin through at most a few gates. ``cmd_valid`` and ``rsp_ready`` steer the
+decoder's next state in the same cycle, so that a link runs without bubbles.
+Every output comes from a register through at most a gate that forces it low
+during reset or while not valid.
 
 Command packets
 ---------------
