@@ -4,11 +4,11 @@ SHELL := /bin/bash
 BUILD := build
 
 include tools/tools.mk
--include tb/bench.mk
--include tb/checks.mk
--include scripts/checks.mk
--include flow/partition/partition.mk
--include flow/top/top.mk
+include tb/bench.mk
+include tb/checks.mk
+include scripts/checks.mk
+include flow/partition/partition.mk
+include flow/top/top.mk
 
 .PHONY: help
 help:
@@ -18,6 +18,7 @@ help:
 	@echo "make signoff     every level to GDS, then the sign-off command"
 
 # SIGN-OFF
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # Both levels from the sources to GDS, the sign-off command at each level, and
 # our own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_STEPS := test test-lanes4 four-state signoff-partition signoff-top \

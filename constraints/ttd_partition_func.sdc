@@ -75,8 +75,12 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 # READOUT
 # These pins sit right under the top's north pins, whose budget is 295 ps
 # each way. The top adds its port buffer and a few um of M7, about 20 ps.
+# The first flat run missed hold at FF from rdo<i>_ready into the readout
+# buffer by up to 5.8 ps in the four western partitions, whose clock arrives
+# later than the top's mean. The minimum is held 20 ps under the port's, so
+# that the partition keeps that margin inside.
 set_input_delay {*}$outside -max 315 [get_ports rdo_ready]
-set_input_delay {*}$outside -min 0 [get_ports rdo_ready]
+set_input_delay {*}$outside -min -20 [get_ports rdo_ready]
 set readout_outputs [get_ports {rdo_valid rdo_data* rdo_addr* rdo_bank}]
 set_output_delay {*}$outside -max 315 $readout_outputs
 set_output_delay {*}$outside -min 0 $readout_outputs

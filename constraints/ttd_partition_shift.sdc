@@ -62,3 +62,7 @@ set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Hold from rdo_ready is kept 20 ps inside, as in func, since the first flat
+# run missed it by 3.8 ps in shift too.
+set_input_delay {*}$outside -min -20 [get_ports rdo_ready]

@@ -194,7 +194,7 @@ $(PART_PLACE)/5_dpl.def: $(PART_PLACE)/5_dpl.odb ;
 
 # SIGN-OFF
 signoff-partition: gds-partition views-partition $(PART_FINAL)/partition_routed.png
-	signoff run signoff/ttd_partition.toml -j $(THREADS)
+	signoff run signoff/ttd_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # FLOORPLAN AND SCAN TARGETS
 PART_PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -226,4 +226,4 @@ $(TOP_FINAL_DIR)/top_routed.png: $(TOP_FINAL_DIR)/palila_ttd.def $(TOP_PART_LEF)
 
 # SIGN-OFF
 signoff-top: gds-top
-	signoff run signoff/palila_ttd.toml -j 4
+	signoff run signoff/palila_ttd.toml -j $(THREADS) $(SIGNOFF_FLAGS)

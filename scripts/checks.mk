@@ -1,0 +1,259 @@
+# OWN CHECKS
+# The specification's targets that the sign-off command does not measure.
+# Each check writes a short report to build/checks and fails on a miss and
+# whenever it can't run. CHK_STAGE=place runs them on the placed levels,
+# with parasitics estimated from placement and ideal clocks in flat timing.
+CHK_DIR          := $(BUILD)/checks
+CHK_BAD          := $(CHK_DIR)/bad_input
+CHK_STAGE        ?= final
+CHK_PARASITICS   ?= signoff
+CHK_PYTHON       ?= python3
+CHK_THREADS      := 2
+CHK_FLAT_THREADS := 4
+CHK_STA          = sta -threads $(1) -no_init -exit
+CHK_OPENROAD     := openroad -threads $(CHK_THREADS) -no_init -no_splash -exit
+CHK_PLATFORM     := $(FLOW_HOME)/platforms/asap7
+
+CHK_FLAT_CORNERS  := SS FF
+CHK_CLOCK_CORNERS := SS TT FF
+CHK_MODES         := func shift
+CHK_SDC_FILES     := $(wildcard constraints/*.sdc)
+CHK_INSERTION_LIMIT_PS := 595
+CHK_INSERTION_CORNERS  := SS
+CHK_SKEW_LIMIT_PS      := 100
+
+# INPUTS
+# $(call CHK_SPEF,design,corner) names the parasitics of a level. Sign-off
+# writes one file a corner; the flows' own extraction writes one for all.
+CHK_PART_LEF := $(BUILD)/ttd_partition/views/ttd_partition.lef
+CHK_PART_LIB := $(BUILD)/ttd_partition/views/ttd_partition_SS.lib
+CHK_KIT_LEFS := $(CHK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(CHK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(CHK_PLATFORM)/lef/fakeram7_128x64.lef $(CHK_PLATFORM)/lef/fakeram_256x64.lef
+
+ifeq ($(CHK_STAGE),place)
+CHK_TOP_NETLIST  ?= $(CHK_DIR)/place/palila_ttd.v
+CHK_PART_NETLIST ?= $(CHK_DIR)/place/ttd_partition.v
+CHK_SPEF         ?= $(CHK_DIR)/place/$(1).spef
+CHK_TOP_DEF      ?= $(BUILD)/palila_ttd/place/5_dpl.def
+CHK_PART_DEF     ?= $(BUILD)/ttd_partition/place/5_dpl.def
+CHK_PROPAGATED   := 0
+CHK_TIMING_INPUTS := chk-placed-levels
+else
+CHK_TOP_NETLIST  ?= $(BUILD)/palila_ttd/final/palila_ttd.v
+CHK_PART_NETLIST ?= $(BUILD)/ttd_partition/final/ttd_partition.v
+CHK_SPEF_signoff  = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+CHK_SPEF_flow     = $(BUILD)/$(1)/final/$(1).spef
+CHK_SPEF         ?= $(call CHK_SPEF_$(CHK_PARASITICS),$(1),$(2))
+CHK_TOP_DEF      ?= $(BUILD)/palila_ttd/final/palila_ttd.def
+CHK_PART_DEF     ?= $(BUILD)/ttd_partition/final/ttd_partition.def
+CHK_PROPAGATED   := 1
+CHK_TIMING_INPUTS :=
+endif
+
+CHK_BENCH_RUNS ?= $(BUILD)/bench/verilator/workload.log rtl/ttd_partition.sv \
+                  $(BUILD)/bench/sim/workload.log rtl/ttd_partition.sv \
+                  $(BUILD)/bench/lanes4/workload.log $(BUILD)/bench/lanes4/rtl/ttd_partition.sv
+CHK_BENCH_SOURCES ?= $(shell cat tb/rtl.f) tb/palila_ttd_tb.sv
+
+.PHONY: own-checks own-checks-bad-input flat-timing clock-report slvt-share check-top-floorplan bench-figures \
+        flat-timing-bad-input clock-report-bad-input slvt-share-bad-input check-top-floorplan-bad-input \
+        bench-figures-bad-input
+
+CHK_CHECKS := flat-timing clock-report slvt-share check-top-floorplan bench-figures
+
+own-checks:
+	@status=0; for check in $(CHK_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; exit $$status
+
+own-checks-bad-input:
+	@status=0; for check in $(CHK_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check-bad-input || { echo "$$check passed a bad input"; status=1; }; \
+	done; exit $$status
+
+# PLACED LEVELS
+# Netlists and parasitics estimated from the placed DEFs, for flat timing
+# before the levels are routed. The inputs belong to the layout flows, so
+# they are no prerequisites here, which would let make rebuild them: an
+# estimate is made again when an input is newer than it.
+# $(1): design, $(2): placed DEF, $(3): block LEF, $(4): block Liberty
+define chk_estimate
+	@for input in $(2) $(3) $(4); do test -f $$input || { echo "placed levels: missing $$input"; exit 1; }; done
+	@if [ ! -f $(CHK_DIR)/place/$(1).spef ] || \
+	    [ -n "$$(find $(2) $(3) $(4) scripts/estimate_parasitics.tcl -newer $(CHK_DIR)/place/$(1).spef)" ]; then \
+	  echo "placed levels: estimating $(1) from $(2)"; \
+	  env CHK_DESIGN=$(1) CHK_DEF=$(2) CHK_BLOCK_LEFS='$(3)' CHK_BLOCK_LIBS='$(4)' \
+	    CHK_NETLIST=$(CHK_DIR)/place/$(1).v CHK_SPEF=$(CHK_DIR)/place/$(1).spef \
+	    $(CHK_OPENROAD) scripts/estimate_parasitics.tcl > $(CHK_DIR)/place/$(1).log 2>&1 \
+	    || { tail -n 20 $(CHK_DIR)/place/$(1).log; rm -f $(CHK_DIR)/place/$(1).v $(CHK_DIR)/place/$(1).spef; exit 1; }; \
+	fi
+endef
+
+.PHONY: chk-placed-levels
+chk-placed-levels:
+	@mkdir -p $(CHK_DIR)/place
+	$(call chk_estimate,ttd_partition,$(BUILD)/ttd_partition/place/5_dpl.def,,)
+	$(call chk_estimate,palila_ttd,$(BUILD)/palila_ttd/place/5_dpl.def,$(CHK_PART_LEF),$(CHK_PART_LIB))
+
+# FLAT SESSIONS
+# One session for each corner and mode. A session has finished only when its
+# report ends on its verdict line; the reports are then joined into one.
+# $(1): script, $(2): threads, $(3): corners, $(4): name, $(5): verdict
+# prefix, $(6): further settings
+define chk_sessions
+	@mkdir -p $(CHK_DIR)/$(4)
+	@status=0; for corner in $(3); do for mode in $(CHK_MODES); do \
+	  report=$(CHK_DIR)/$(4)/$${corner}_$${mode}.txt; log=$(CHK_DIR)/$(4)/$${corner}_$${mode}.log; \
+	  rm -f $$report; echo "$(5) $$corner $$mode"; \
+	  env CHK_CORNER=$$corner CHK_MODE=$$mode CHK_SDC=constraints/palila_ttd_$$mode.sdc \
+	    CHK_TOP_NETLIST=$(CHK_TOP_NETLIST) CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
+	    CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,$$corner) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,$$corner) \
+	    CHK_REPORT=$$report $(6) $(call CHK_STA,$(2)) $(1) > $$log 2>&1 || status=1; \
+	  if ! tail -n 1 $$report 2>/dev/null | grep -q "^$(5) $$corner $$mode: "; then \
+	    { grep -E '^Error' $$log | tail -n 3; echo "$(5) $$corner $$mode: could not run, see $$log"; } | tee -a $$report; \
+	    status=1; \
+	  fi; \
+	done; done; \
+	cat $(foreach corner,$(3),$(foreach mode,$(CHK_MODES),$(CHK_DIR)/$(4)/$(corner)_$(mode).txt)) \
+	  > $(CHK_DIR)/$(4).txt 2>/dev/null; \
+	grep -h "^FAIL" $(CHK_DIR)/$(4)/*.txt 2>/dev/null | head -n 20; \
+	if [ $$status -eq 0 ]; then echo "$(5): passed at $(3)" | tee -a $(CHK_DIR)/$(4).txt; \
+	else echo "$(5): FAILED, see $(CHK_DIR)/$(4).txt" | tee -a $(CHK_DIR)/$(4).txt; fi; \
+	exit $$status
+endef
+
+flat-timing: $(CHK_TIMING_INPUTS)
+	$(call chk_sessions,scripts/flat_timing.tcl,$(CHK_FLAT_THREADS),$(CHK_FLAT_CORNERS),flat_timing,flat timing,\
+	  CHK_PROPAGATED=$(CHK_PROPAGATED))
+
+clock-report: $(CHK_TIMING_INPUTS)
+	$(call chk_sessions,scripts/clock_report.tcl,$(CHK_THREADS),$(CHK_CLOCK_CORNERS),clock_report,clock report,\
+	  CHK_PROPAGATED=1 CHK_INSERTION_LIMIT_PS=$(CHK_INSERTION_LIMIT_PS) CHK_SKEW_LIMIT_PS=$(CHK_SKEW_LIMIT_PS) \
+	  CHK_INSERTION_CORNERS='$(CHK_INSERTION_CORNERS)' CHK_SDC_FILES='$(CHK_SDC_FILES)')
+
+# The flat check must fail where the clock is cut to 300 ps, and where a
+# partition's parasitics are missing.
+flat-timing-bad-input: $(CHK_TIMING_INPUTS)
+	@mkdir -p $(CHK_BAD)
+	sed 's/-period 833.334/-period 300/' constraints/palila_ttd_func.sdc > $(CHK_BAD)/fast_func.sdc
+	@grep -q -- '-period 300 ' $(CHK_BAD)/fast_func.sdc || { echo "flat timing: no clock period to cut"; exit 1; }
+	@env CHK_CORNER=SS CHK_MODE=func CHK_SDC=$(CHK_BAD)/fast_func.sdc CHK_PROPAGATED=$(CHK_PROPAGATED) \
+	  CHK_TOP_NETLIST=$(CHK_TOP_NETLIST) CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
+	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS) \
+	  CHK_REPORT=$(CHK_BAD)/flat_fast.txt $(call CHK_STA,$(CHK_FLAT_THREADS)) scripts/flat_timing.tcl \
+	  > $(CHK_BAD)/flat_fast.log 2>&1; status=$$?; \
+	grep '^FAIL  setup whole design' $(CHK_BAD)/flat_fast.txt \
+	  || { echo "flat timing passed a 300 ps clock (exit $$status)"; exit 1; }; \
+	[ $$status -ne 0 ] || { echo "flat timing failed a 300 ps clock but exited 0"; exit 1; }
+	@env CHK_CORNER=SS CHK_MODE=func CHK_SDC=constraints/palila_ttd_func.sdc CHK_PROPAGATED=$(CHK_PROPAGATED) \
+	  CHK_TOP_NETLIST=$(CHK_TOP_NETLIST) CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
+	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS) CHK_PART_SPEF=$(CHK_BAD)/missing.spef \
+	  CHK_REPORT=$(CHK_BAD)/flat_missing.txt $(call CHK_STA,$(CHK_FLAT_THREADS)) scripts/flat_timing.tcl \
+	  > $(CHK_BAD)/flat_missing.log 2>&1; status=$$?; \
+	grep 'missing input' $(CHK_BAD)/flat_missing.log \
+	  || { echo "flat timing ran without a partition's parasitics (exit $$status)"; exit 1; }; \
+	[ $$status -ne 0 ] || { echo "flat timing exited 0 without a partition's parasitics"; exit 1; }
+	@echo "flat timing fails on both bad inputs"
+
+# The clock report must take a clock-path slew limit from the SDC and fail
+# where the tree is over it, and fail without the top's netlist.
+clock-report-bad-input: $(CHK_TIMING_INPUTS)
+	@mkdir -p $(CHK_BAD)
+	cp constraints/palila_ttd_func.sdc $(CHK_BAD)/slew_func.sdc
+	echo 'set_max_transition 5 -clock_path [get_clocks clk]' >> $(CHK_BAD)/slew_func.sdc
+	@env CHK_CORNER=SS CHK_MODE=func CHK_SDC=$(CHK_BAD)/slew_func.sdc CHK_PROPAGATED=1 \
+	  CHK_TOP_NETLIST=$(CHK_TOP_NETLIST) CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
+	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS) \
+	  CHK_INSERTION_LIMIT_PS=$(CHK_INSERTION_LIMIT_PS) CHK_SKEW_LIMIT_PS=$(CHK_SKEW_LIMIT_PS) \
+	  CHK_INSERTION_CORNERS='$(CHK_INSERTION_CORNERS)' CHK_SDC_FILES=$(CHK_BAD)/slew_func.sdc \
+	  CHK_REPORT=$(CHK_BAD)/clock_slew.txt $(call CHK_STA,$(CHK_THREADS)) scripts/clock_report.tcl \
+	  > $(CHK_BAD)/clock_slew.log 2>&1; status=$$?; \
+	grep -A1 'sets set_max_transition 5 -clock_path' $(CHK_BAD)/clock_slew.txt; \
+	grep '^FAIL  clock slew' $(CHK_BAD)/clock_slew.txt \
+	  || { echo "clock report passed a 5 ps clock slew limit (exit $$status)"; exit 1; }; \
+	[ $$status -ne 0 ] || { echo "clock report failed a 5 ps limit but exited 0"; exit 1; }
+	@env CHK_CORNER=SS CHK_MODE=func CHK_SDC=constraints/palila_ttd_func.sdc CHK_PROPAGATED=1 \
+	  CHK_TOP_NETLIST=$(CHK_BAD)/missing.v CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
+	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS) \
+	  CHK_INSERTION_LIMIT_PS=$(CHK_INSERTION_LIMIT_PS) CHK_SKEW_LIMIT_PS=$(CHK_SKEW_LIMIT_PS) \
+	  CHK_INSERTION_CORNERS='$(CHK_INSERTION_CORNERS)' CHK_SDC_FILES='$(CHK_SDC_FILES)' \
+	  CHK_REPORT=$(CHK_BAD)/clock_missing.txt $(call CHK_STA,$(CHK_THREADS)) scripts/clock_report.tcl \
+	  > $(CHK_BAD)/clock_missing.log 2>&1; status=$$?; \
+	grep 'missing input' $(CHK_BAD)/clock_missing.log \
+	  || { echo "clock report ran without the top's netlist (exit $$status)"; exit 1; }; \
+	[ $$status -ne 0 ] || { echo "clock report exited 0 without the top's netlist"; exit 1; }
+	@echo "clock report fails on both bad inputs"
+
+# SLVT SHARE
+CHK_SLVT = $(CHK_PYTHON) scripts/slvt_share.py --top $(1) --partition $(2) --report $(3)
+
+slvt-share: $(CHK_TIMING_INPUTS)
+	@mkdir -p $(CHK_DIR)
+	@$(call CHK_SLVT,$(CHK_TOP_NETLIST),$(CHK_PART_NETLIST),$(CHK_DIR)/slvt_share.txt)
+
+# The share must fail on a partition turned wholly SLVT, and the netlist
+# reader on a statement it doesn't know.
+slvt-share-bad-input: $(CHK_TIMING_INPUTS)
+	@mkdir -p $(CHK_BAD)
+	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(CHK_PART_NETLIST) > $(CHK_BAD)/slvt_partition.v
+	@$(call CHK_SLVT,$(CHK_TOP_NETLIST),$(CHK_BAD)/slvt_partition.v,$(CHK_BAD)/slvt_share.txt) \
+	  > $(CHK_BAD)/slvt_share.log 2>&1; status=$$?; \
+	grep 'FAIL' $(CHK_BAD)/slvt_share.log; \
+	[ $$status -eq 1 ] || { echo "slvt_share passed an all-SLVT partition (exit $$status)"; exit 1; }
+	sed 's/^endmodule/  always @(posedge clk) q <= d;\nendmodule/' $(CHK_PART_NETLIST) > $(CHK_BAD)/unread_partition.v
+	@$(call CHK_SLVT,$(CHK_TOP_NETLIST),$(CHK_BAD)/unread_partition.v,$(CHK_BAD)/unread_share.txt) \
+	  > $(CHK_BAD)/unread_share.log 2>&1; status=$$?; \
+	cat $(CHK_BAD)/unread_share.log; \
+	[ $$status -eq 2 ] || { echo "slvt_share read a behavioural statement (exit $$status)"; exit 1; }
+	@echo "slvt_share fails on both bad inputs"
+
+# TOP FLOORPLAN
+CHK_TOP_FLOORPLAN = $(CHK_PYTHON) scripts/check_top_floorplan.py --def $(1) --partition-def $(2) \
+  $(addprefix --lef ,$(CHK_KIT_LEFS) $(CHK_PART_LEF)) --report $(3)
+
+check-top-floorplan:
+	@mkdir -p $(CHK_DIR)
+	@$(call CHK_TOP_FLOORPLAN,$(CHK_TOP_DEF),$(CHK_PART_DEF),$(CHK_DIR)/top_floorplan.txt)
+
+# The check must fail where u_part3 is flipped, and where the partition's
+# DEF is missing.
+check-top-floorplan-bad-input:
+	@mkdir -p $(CHK_BAD)
+	awk '$$2 == "u_part3" && $$3 == "ttd_partition" { sub(/\) N ;/, ") FN ;") } { print }' $(CHK_TOP_DEF) \
+	  > $(CHK_BAD)/flipped_top.def
+	@$(call CHK_TOP_FLOORPLAN,$(CHK_BAD)/flipped_top.def,$(CHK_PART_DEF),$(CHK_BAD)/flipped_top.txt) \
+	  > $(CHK_BAD)/flipped_top.log 2>&1; status=$$?; \
+	grep '^FAIL' $(CHK_BAD)/flipped_top.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  partition orientation: 1 FN, 7 N' $(CHK_BAD)/flipped_top.log; then \
+	  echo "check_top_floorplan passed a flipped partition (exit $$status)"; exit 1; fi
+	@$(call CHK_TOP_FLOORPLAN,$(CHK_TOP_DEF),$(CHK_BAD)/missing.def,$(CHK_BAD)/missing_top.txt) \
+	  > $(CHK_BAD)/missing_top.log 2>&1; status=$$?; \
+	cat $(CHK_BAD)/missing_top.log; \
+	[ $$status -eq 2 ] || { echo "check_top_floorplan passed a missing DEF (exit $$status)"; exit 1; }
+	@echo "check_top_floorplan fails on both bad inputs"
+
+# BENCH FIGURES
+# The logs come from make test and make test-lanes4.
+CHK_BENCH = $(CHK_PYTHON) scripts/bench_figures.py $(foreach item,$(1),$(if $(filter %.log,$(item)),--run) $(item)) \
+  --top-rtl rtl/palila_ttd.sv $(addprefix --source ,$(CHK_BENCH_SOURCES)) --report $(2)
+
+bench-figures:
+	@mkdir -p $(CHK_DIR)
+	@$(call CHK_BENCH,$(CHK_BENCH_RUNS),$(CHK_DIR)/bench_figures.txt)
+
+# The check must fail on a log whose refresh took 999 cycles, and on one
+# without its figures.
+bench-figures-bad-input:
+	@mkdir -p $(CHK_BAD)
+	sed 's/^FIGURE refresh_cycles .*/FIGURE refresh_cycles 999/' $(word 1,$(CHK_BENCH_RUNS)) > $(CHK_BAD)/slow_workload.log
+	@$(call CHK_BENCH,$(CHK_BAD)/slow_workload.log $(word 2,$(CHK_BENCH_RUNS)),$(CHK_BAD)/slow_bench.txt) \
+	  > $(CHK_BAD)/slow_bench.log 2>&1; status=$$?; \
+	grep 'FAIL' $(CHK_BAD)/slow_bench.log; \
+	[ $$status -eq 1 ] || { echo "bench_figures passed a 999-cycle refresh (exit $$status)"; exit 1; }
+	grep -v '^FIGURE' $(word 1,$(CHK_BENCH_RUNS)) > $(CHK_BAD)/bare_workload.log
+	@$(call CHK_BENCH,$(CHK_BAD)/bare_workload.log $(word 2,$(CHK_BENCH_RUNS)),$(CHK_BAD)/bare_bench.txt) \
+	  > $(CHK_BAD)/bare_bench.log 2>&1; status=$$?; \
+	cat $(CHK_BAD)/bare_bench.log; \
+	[ $$status -eq 2 ] || { echo "bench_figures passed a log without figures (exit $$status)"; exit 1; }
+	@echo "bench_figures fails on both bad inputs"
