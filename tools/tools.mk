@@ -7,5 +7,5 @@ SIM      := poppy sim
 VERILATE := poppy verilate
 EQUIV    := eqcheck
 
--include tools/synth.mk
--include tools/sim.mk
+include tools/synth.mk
+include tools/sim.mk
