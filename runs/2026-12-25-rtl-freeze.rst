@@ -29,8 +29,8 @@ The partition outline sets the utilization (cells, taps and macros over the
 core) at 54%. The first outline of about 92 x 102 um placed at 62.7%. At
 100 x 109 um the placed partition read 54.0% and the routed one 55.0%, since
 the clock tree, port buffers and hold repair add about one point. The outline
-is therefore 102 x 109 um (die), which placed at 52.8% and should route at
-about 54%. The die follows from the partition: eight partitions, seven
+is therefore 102 x 109 um as set (101.952 x 108.000 um on the grid), which
+placed at 52.8% and routed at 53.8% in the clean rebuild of 97ab5c6. The die follows from the partition: eight partitions, seven
 channels of at most 12 um, and the west region give the die its width.
 
 =================  ===============  =============  ============
@@ -38,5 +38,5 @@ outline (die)      core             placed         routed
 =================  ===============  =============  ============
 92 x 102 um        91.1 x 97.2 um   62.7%          not routed
 100 x 109 um       99.1 x 103.7 um  54.0%          55.0%
-102 x 109 um       101.1 x 103.7    52.8%          see the sign-off record
+102 x 109 um       101.1 x 103.7    52.8%          53.8%
 =================  ===============  =============  ============

@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per run that decided something. Slack is sign-off's where the run
+reached it, else the flow's own report; setup at SS, hold at FF, in ps.
+Figures that rest on the SRAMs' typical-only Liberty are estimates.
+
+===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
+run                                  commit     stage reached   WNS       TNS        hold            overflow  DRC        area
+===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
+first synthesis, LANES 2 to 6        c41e45a    synthesis       -47.0     n/a        n/a             n/a       n/a        19,276 cells at 6
+partition placed, 92 x 102 um        7f97d1c    placement       +28.5     0          -9.1 (ideal)    n/a       n/a        62.7% utilization
+top placed, first partition views    2713821    placement       -98.5     -24,308    -9.5 (ideal)    n/a       n/a        die 844 x 120 um
+partition routed, 100 x 109 um       c355099    GDS, sign-off   +25.4     0          +9.7            0         0          55.0%, 21,232 cells
+top routed with the trunk            2e28515    GDS, sign-off   +13.6     0          +4.8            0         0          die 1.15e5 um2
+first flat run, both levels          2e28515    flat timing     +22.4     0          -5.8            n/a       n/a        n/a
+clean rebuild, partition             97ab5c6    GDS, sign-off   +25.0     0          +8.5            0         0          53.8%, 21,081 cells
+clean rebuild, top                   97ab5c6    GDS, sign-off   +15.6     0          +6.2            0         0          die 923.8 x 126.4 um
+clean rebuild, flat timing           97ab5c6    flat timing     +19.9     0          -0.5            n/a       n/a        158,761 cells
+===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
+
+Records:
+
+- First synthesis and the choice of LANES
+- Partition clock tree
+- Partition from placement to GDS, and its first sign-off
+- Top layout from placement to GDS
+- First flat run and the rebudget
+- RTL freeze and the partition outline
+- Both levels rebuilt from a clean checkout, and sign-off
