@@ -24,9 +24,11 @@ top                     ``palila_ttd``  1                    10,000 of its own l
 partition               ``ttd_partition``  ``u_part0`` to ``u_part7``  24,000 at four lanes  4
 ======================  ==============  ===================  =======================  ======
 
-``LANES`` (2 to 6, default 4) is the only sizing parameter of the partition.
-The top instantiates the partition without an override, so the default is the
-built value.
+``LANES`` (2 to 6) is the only sizing parameter of the partition. The plan
+expected about 24,000 cells at four lanes. The first synthesis gave 14,482 at
+four and 19,276 at six, so the default, which is the built value because the
+top instantiates the partition without an override, is 6. At six lanes the
+refresh limit is ``2048 / 6 + 64 = 405`` cycles.
 
 Clock, reset and modes
 ----------------------
@@ -290,14 +292,16 @@ the refresh is done.
 Floorplan
 ---------
 
-The die is a strip of about 7:1, first sized at about 846 x 120 um. The eight
+The die is a strip of about 7:1, first sized at about 846 x 120 um and now
+923.8 x 126.4 um, which follows from the partition outline. The eight
 partitions stand in one row along the north edge, each the same abstract placed
-unflipped, with plain 12 um channels between them. A west region of about 24 um
+unflipped, with plain channels of at most 12 um between them. A west region of about 24 um
 holds the command decoder, the tables and the sequencer, and a south spine of
 about 16 um runs under the partitions.
 
-The partition outline is first about 92 x 102 um, and is resized at RTL freeze
-to 54% utilization (cells, taps and macros over the core). Code-store bank A
+The partition outline was first about 92 x 102 um, and at RTL freeze it was
+set to 101.952 x 108.000 um (102 x 109 um before rounding to the grid) for 54%
+utilization (cells, taps and macros over the core) after routing. Code-store bank A
 stands at the northwest corner (mirrored, pins facing east) and bank B at the
 northeast corner (pins facing west). The calibration macros stand at the
 southwest and southeast corners, facing inward in the same way. All macros are
@@ -327,7 +331,10 @@ view.
 The path to each partition pin is about 806 um. RVT buffers on M6 take about
 45 ps per 100 um at SS, so an RVT trunk would take 410 to 440 ps and land the
 gated lane flip-flops past 595 ps. The trunk therefore uses LVT buffers on M6
-with a double-width, double-spacing rule, at about 32 to 38 ps per 100 um. Our
+with a double-spacing rule, at about 32 to 38 ps per 100 um. The plan asked
+for double width as well, but the kit's M6 and M7 allow no width at twice the
+minimum, and the next legal width extracts at several times the router's
+resistance, so the trunk keeps the minimum width. Our
 budget at SS is 350 ps for the trunk and 190 ps inside a partition to its gated
 lane flip-flops, 545 ps in all, which leaves 50 ps against the 595 ps limit.
 Skew is held to 100 ps at every corner.
