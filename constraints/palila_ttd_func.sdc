@@ -1,6 +1,6 @@
-# SIGN-OFF HELPER
+# SIGN-OFF PROCEDURES
 # Port budgets count from the mean clock arrival at the registers, which the
-# sign-off command's own helper measures once the tree is built. It is found
+# sign-off command's own procedures measure once the tree is built. They are found
 # two folders above the real path of the signoff command on PATH, unless the
 # caller has already named its folder in signoff_home.
 if {[info commands at_mean_arrival] eq ""} {
