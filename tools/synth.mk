@@ -6,7 +6,7 @@ SYN_LANES          ?=
 SYN_PARTITION_VIEW ?=
 SYN_PYTHON         ?= python3
 
-# The sign-off helper that the SDC sources lies two folders above the real
+# The sign-off procedures that the SDC sources lies two folders above the real
 # path of the signoff command.
 SYN_SIGNOFF_HOME := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
 
@@ -33,7 +33,7 @@ $(SYN_PARTITION_OUT)/settings.txt $(SYN_TOP_OUT)/settings.txt: syn-force
 syn-force:
 
 syn_check_home = test -n "$(SYN_SIGNOFF_HOME)" -a -f "$(SYN_SIGNOFF_HOME)/sdc.tcl" \
-	|| { echo "synthesis: no signoff command on PATH, so the SDC's helper is missing"; exit 1; }
+	|| { echo "synthesis: no signoff command on PATH, so the SDC's sign-off procedures are missing"; exit 1; }
 
 $(SYN_PARTITION_OUT)/ttd_partition.v: tools/synth.tcl constraints/ttd_partition_func.sdc designs/ttd_partition.json \
                                       $(SYN_PARTITION_RTL) $(SYN_PARTITION_OUT)/settings.txt
