@@ -77,6 +77,7 @@ flat timing                                hold -0.5 ps at FF                   
 
 No SDC sets a clock-path slew limit, so the clock report holds the tree to
 the kit's Liberty limits. The bad-input cases of our own checks (make
-own-checks-bad-input) run at the end of the same make call; they had not
-finished when this record was written, and each was seen to fail on its bad
-input in the runs before.
+own-checks-bad-input) ran at the end of the same make call, and each check
+failed on both of its bad inputs, as it must. The whole call took 84 minutes
+on four threads and ended with three failed steps: the two sign-off verdicts
+(read without the pending list) and flat timing.
