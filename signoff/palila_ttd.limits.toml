@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 20000                          # twice the planned 10,000 cells of top logic
+cells = 20000                          # twice the planned 10,000 cells of top logic (4,700 built)
 
 [limits]
 ir_drop_pct = 2.0                      # the top's share of 3% per rail
@@ -61,9 +61,13 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [[goal]]
-figure = "bench_refresh_cycles"        # FIGURE refresh_cycles, workload run, four lanes
-max = 576
+figure = "bench_refresh_cycles"        # FIGURE refresh_cycles, workload run: 2,048/6 + 64 at the built six lanes
+max = 405
 
 [[goal]]
 figure = "bench_strobe_cycles"         # FIGURE strobe_cycles, strobe to bank select
 max = 6
+
+[[goal]]
+figure = "die_area_um2"                # eight partitions at their frozen outline, 12 um channels, west region, spine, north port-buffer rows
+max = 120000

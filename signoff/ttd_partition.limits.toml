@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000                          # twice the planned 24,000 at four lanes
+cells = 48000                          # twice the planned 24,000 (19,300 built at six lanes)
 
 [limits]
 ir_drop_pct = 1.0                      # the partition's share of 3% per rail
@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x64 = 1.5
 fakeram7_128x64 = 1.0
+
+[[goal]]
+figure = "die_area_um2"                # outline at 54% utilization, fixed at RTL freeze (101.952 x 108.000 um)
+min = 10900
+max = 11120
