@@ -202,9 +202,11 @@ rounding. The codes are gathered in the lane's assembly register, and the
 complete element word moves to the lane's write register and is written to the
 shadow bank as two halves in two consecutive cycles. Each lane has its own
 clock gate (``ttd_clock_gate``). Its enable is true while the lane holds an
-element, while any of its pipeline, assembly or write stages holds valid data,
-and while the partition is in reset. The valid and write-request flip-flops stay
-on the free clock.
+element, or while any of its pipeline, assembly or write stages holds valid
+data. The valid and write-request flip-flops stay on the free clock and take
+the reset. Every flip-flop behind the gate is without reset and is loaded only
+in cycles that the enable already covers, so the gate stays closed during
+reset.
 
 Code store. Two ``fakeram_256x64`` behind ``ttd_sram_256x64`` wrappers, bank A
 (bank 0) and bank B (bank 1). The bank-select register names the active bank;

@@ -64,7 +64,7 @@ module ttd_lane (
   logic gate_enable;
   logic gated_clk;
 
-  assign gate_enable = load | holding | code_valid | phase_valid | word_valid | write_valid | reset;
+  assign gate_enable = load | holding | code_valid | phase_valid | word_valid | write_valid;
 
   ttd_clock_gate u_clock_gate (
     .clk       (clk),
