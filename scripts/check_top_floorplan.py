@@ -11,7 +11,7 @@ from check_floorplan import (UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, Check, 
 PARTITION = "ttd_partition"
 PARTITIONS = 8
 CHANNEL_MAX_UM = 12.0
-NORTH_GAP_UM = 2.0              # partition top edge from the die's north edge
+NORTH_GAP_UM = 4.5              # halo, north port-buffer rows and edge above the partitions
 TOP_LAYER = 7                   # signals on M1 to M7, M8 and M9 for power only
 
 WEST_ORDER = ["clk", "rst_n", "cmd_*", "rsp_*", "strobe", "scan_*"]     # south to north

@@ -46,7 +46,11 @@ set part_x0 [snap_up [expr {$edge + [um $::env(TOP_WEST_UM)]}] $x_grid]
 set part_pitch [snap_down [expr {$part_width + [um $::env(TOP_CHANNEL_UM)]}] $x_grid]
 set part_y [expr {$edge + [snap_up [um $::env(TOP_SPINE_UM)] $row_height]}]
 set die_width [snap_up [expr {$part_x0 + 7 * $part_pitch + $part_width + $edge}] $site_width]
-set die_height [expr {$part_y + $part_height + $edge}]
+
+# The north port-buffer rows stand a halo above the partitions.
+set strip_y [expr {$part_y + $part_height + [snap_up [um $::env(TOP_HALO_UM)] $row_height]}]
+set strip_top [expr {$strip_y + $::env(TOP_NORTH_ROWS) * $row_height}]
+set die_height [expr {$strip_top + $edge}]
 
 set die [lmap value [list 0 0 $die_width $die_height] {ord::dbu_to_microns $value}]
 set core [lmap value [list $edge $edge [expr {$die_width - $edge}] [expr {$die_height - $edge}]] {ord::dbu_to_microns $value}]
@@ -63,14 +67,14 @@ foreach inst $parts {
 }
 
 # ROWS
-# Rows stay only in the west region and the spine, so the channels between
-# the partitions hold no cells.
+# Rows stay only in the west region, the spine and the north strip, so the
+# channels between the partitions hold no cells.
 set areas [floorplan_areas]
 set west_end [lindex [dict get $areas west] 2]
 set spine_top [lindex [dict get $areas spine] 3]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $spine_top} {
+  if {[$box yMax] <= $spine_top || [$box yMin] >= $strip_y} {
     continue
   }
   set name [$row getName]
@@ -142,7 +146,7 @@ foreach inst $parts {
   puts $report [format "partition %s at %.3f %.3f %s" [$inst getName] \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
 }
-foreach name {west spine station} {
+foreach name {west spine station north} {
   puts $report [format "area %s %.3f %.3f %.3f %.3f um" $name \
     {*}[lmap value [dict get $areas $name] {ord::dbu_to_microns $value}]]
 }

@@ -47,6 +47,137 @@ foreach inst [$block getInsts] {
 fence station [dict get $areas station] [dict keys $station]
 fence west [dict get $areas west] $west
 
+# NORTH PORT BUFFERS
+# Each readout port gets a buffer in the north strip, as near straight below
+# the port as the rows allow. Ports of one partition stand closer than a
+# buffer is wide, so the buffers are packed over the strip's rows, nearest
+# free site first. They are placed here and fixed, so placement and repair
+# leave them and their nets alone.
+lassign [dict get $areas north] north_x1 north_y1 north_x2 north_y2
+set north_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $north_y1 && [$box yMax] <= $north_y2} {
+    lappend north_rows $row
+  }
+}
+if {[llength $north_rows] == 0} {
+  error "the floorplan has no north rows"
+}
+set site_width [[[lindex $north_rows 0] getSite] getWidth]
+set row_x0 [[[lindex $north_rows 0] getBBox] xMin]
+set row_sites [[lindex $north_rows 0] getSiteCount]
+
+# Sites taken, by row and site index
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach row $north_rows {
+    set y [[$row getBBox] yMin]
+    if {[$inst isPlaced] && [$box yMin] <= $y && $y < [$box yMax]} {
+      for {set site [expr {([$box xMin] - $row_x0) / $site_width}]} \
+          {$site * $site_width + $row_x0 < [$box xMax]} {incr site} {
+        dict set taken $y,$site 1
+      }
+    }
+  }
+}
+
+proc sites_free {taken y first count limit} {
+  if {$first < 0 || $first + $count > $limit} {
+    return 0
+  }
+  for {set site $first} {$site < $first + $count} {incr site} {
+    if {[dict exists $taken $y,$site]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set north_master [$db findMaster $::env(TOP_NORTH_BUFFER)]
+set buffer_sites [expr {[$north_master getWidth] / $site_width}]
+set north_buffers {}
+set north_nets {}
+set worst_offset 0
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match rdo* [$bterm getName]]} {
+    lappend ports [list [[[lindex [$bterm getBPins] 0] getBBox] xCenter] $bterm]
+  }
+}
+
+foreach pair [lsort -integer -index 0 $ports] {
+  lassign $pair port_x bterm
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set centre [expr {($port_x - $row_x0) / $site_width - $buffer_sites / 2}]
+  set best {}
+  set best_cost inf
+  set row_index 0
+  foreach row $north_rows {
+    set y [[$row getBBox] yMin]
+    for {set step 0} {$step < $row_sites && $step < $best_cost} {incr step} {
+      set found ""
+      foreach first [list [expr {$centre + $step}] [expr {$centre - $step}]] {
+        if {[sites_free $taken $y $first $buffer_sites $row_sites]} {
+          set found $first
+          break
+        }
+      }
+      if {$found ne ""} {
+        set cost [expr {$step + $row_index}]
+        if {$cost < $best_cost} {
+          set best [list $row $found $y]
+          set best_cost $cost
+        }
+        break
+      }
+    }
+    incr row_index
+  }
+  if {![llength $best]} {
+    error "no room in the north rows for the buffer of $name"
+  }
+  lassign $best row first y
+  for {set site $first} {$site < $first + $buffer_sites} {incr site} {
+    dict set taken $y,$site 1
+  }
+
+  set partition_pin ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set partition_pin $iterm
+    }
+  }
+  if {$partition_pin eq ""} {
+    error "port $name reaches no partition pin"
+  }
+  regsub -all {[^A-Za-z0-9]+} $name _ label
+  set buffer [odb::dbInst_create $block $north_master port_$label]
+  set inner [odb::dbNet_create $block port_${label}_net]
+  $partition_pin disconnect
+  $partition_pin connect $inner
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set x [expr {$row_x0 + $first * $site_width}]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  lappend north_buffers port_$label
+  lappend north_nets [$net getName] port_${label}_net
+  set worst_offset [expr {max($worst_offset, abs($x + [$north_master getWidth] / 2 - $port_x))}]
+}
+puts [format "north port buffers: %d, at most %.2f um beside their port" [llength $north_buffers] \
+  [ord::dbu_to_microns $worst_offset]]
+set_dont_touch [get_cells $north_buffers]
+set_dont_touch [get_nets $north_nets]
+
 # GLOBAL PLACEMENT
 # Timing weights the nets, but the placer keeps none of its trial buffers.
 # They belong to no fence, and with them the overflow stayed at 0.2. The
@@ -57,11 +188,13 @@ global_placement -timing_driven -routability_driven -keep_resize_below_overflow 
   -density $::env(TOP_DENSITY)
 
 # SCAN CHAINS
-# The top's flops are shared out in bands of equal count from south to
-# north, chain 0 lowest, so the station flops in the spine join chain 0.
-# Within a band each step goes to the nearest flop not yet taken, from the
-# chain's scan_in pin on. The chain then enters partition 0, passes the
-# partitions in turn and leaves partition 7 to scan_out.
+# Chain c runs from scan_in[c] through partitions 0 to 7 as the RTL wires
+# them, and from partition 7 through the top's own flops and a port buffer
+# to scan_out[c], so only the scan_out ports are rewired. The top's flops
+# are shared out in bands of equal count from south to north, chain 0
+# lowest, so the station flops in the spine join chain 0. Within a band each
+# step goes to the nearest flop not yet taken, from partition 7's scan_out
+# pin on.
 proc centre {object} {
   set box [$object getBBox]
   return [list [$box xCenter] [$box yCenter]]
@@ -73,37 +206,6 @@ proc output_net {inst} {
     $output connect [odb::dbNet_create [ord::get_db_block] [$inst getName]_qn]
   }
   return [$output getNet]
-}
-
-# Removes the tie or buffer that drives a net left without loads, and so
-# on back through the buffer's input.
-proc drop_unloaded {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} {
-      odb::dbNet_destroy $net
-      return
-    }
-    set driver [lindex $iterms 0]
-    if {[llength $iterms] > 1 || ![$driver isOutputSignal]
-        || ![regexp {^(TIE|BUF)} [[[$driver getInst] getMaster] getName]]} {
-      return
-    }
-    set input [[$driver getInst] findITerm A]
-    set before [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-    set net $before
-  }
-}
-
-proc move_load {load net} {
-  set old [$load getNet]
-  $load disconnect
-  $load connect $net
-  if {$old ne "NULL" && $old ne $net} {
-    drop_unloaded $old
-  }
 }
 
 set chains $::env(TOP_CHAINS)
@@ -118,6 +220,8 @@ set count [llength $flops]
 set parts [partitions]
 set report [open $::top_dir/4_gpl.chains.rpt w]
 
+set port_buffer_master [$db findMaster $::env(TOP_PORT_BUFFER)]
+set last_part [lindex $parts end]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -125,14 +229,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "chain $chain has no scan_in or scan_out port"
   }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
-  }
+  set order [lmap part $parts {$part getName}]
 
-  lassign [centre [lindex [$scan_in getBPins] 0]] x y
-  set order {}
+  # The port keeps its net, and partition 7's pin moves to a net of its own.
+  set part_out [$last_part findITerm "scan_out\[$chain\]"]
+  set port_net [$scan_out getNet]
+  if {[$part_out getNet] ne $port_net} {
+    error "[$last_part getName]/scan_out\[$chain\] does not drive scan_out\[$chain\]"
+  }
+  $part_out disconnect
+  set net [odb::dbNet_create $block "[$last_part getName]_scan_out\[$chain\]"]
+  $part_out connect $net
+
+  lassign [centre $part_out] x y
   while {[llength $band]} {
     set best 0
     set best_distance inf
@@ -154,24 +263,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order [$flop getName]
   }
 
-  foreach part $parts {
-    move_load [$part findITerm "scan_in\[$chain\]"] $net
-    set output [$part findITerm "scan_out\[$chain\]"]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "[$part getName]_scan_out\[$chain\]"]
-    }
-    set net [$output getNet]
-    lappend order [$part getName]
-  }
-  set port_net [$scan_out getNet]
-  if {$port_net ne $net} {
-    $scan_out disconnect
-    $scan_out connect $net
-    if {$port_net ne "NULL"} {
-      drop_unloaded $port_net
-    }
-  }
-  puts $report "chain $chain: [expr {[llength $order] - [llength $parts]}] top flops"
+  # The last flop reaches its port through a buffer beside the pin.
+  set buffer [odb::dbInst_create $block $port_buffer_master port_scan_out_$chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [centre [lindex [$scan_out getBPins] 0]] port_x port_y
+  $buffer setLocation [expr {[lindex [dict get $areas west] 0] + [um 0.5]}] $port_y
+  $buffer setPlacementStatus PLACED
+  lappend order [$buffer getName]
+
+  puts $report "chain $chain: [expr {[llength $order] - [llength $parts] - 1}] top flops"
   puts $report "  [join [concat [$scan_in getName] $order [$scan_out getName]] "\n  "]"
 }
 close $report

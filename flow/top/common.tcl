@@ -106,5 +106,10 @@ proc floorplan_areas {} {
   set middle [expr {([$first xMin] + [$last xMax]) / 2}]
   set half [expr {[um $::env(TOP_STATION_WIDTH_UM)] / 2}]
   dict set areas station [list [expr {$middle - $half}] [$core yMin] [expr {$middle + $half}] $spine_top]
+
+  # The north strip starts at the first row a halo above the partitions.
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set strip_y [expr {[$core yMin] + (([$first yMax] + $halo - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+  dict set areas north [list [$core xMin] $strip_y [$core xMax] [$core yMax]]
   return $areas
 }
