@@ -13,14 +13,23 @@ report_corners $folder/10_eco.before
 # TAP BALANCE
 # The global routes priced the trunk's wide wires slower than the extracted
 # wires show, so the register taps are balanced once more on extracted
-# wires. The fillers make way for the delay buffers and for the repair below,
-# and come back after them.
+# wires. Each change is routed before it is measured: extracted without
+# wires, the delay buffers' nets looked too fast, and the taps came out
+# 20 ps late. The fillers make way for the delay buffers and for the repair
+# below, and come back after them.
+proc routed_estimate {rules} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT)
+  extract_parasitics -ext_model_file $rules -for_timing
+  global_route -start_incremental
+}
+
 remove_fillers
 global_route -start_incremental
 unset_dont_touch [get_cells clock_tap_*]
 unset_dont_touch [get_nets clock_tap_*]
-balance_taps [list extract_parasitics -ext_model_file $rules -for_timing]
-detailed_placement
+balance_taps [list routed_estimate $rules]
 set_dont_touch [trunk_cells]
 set_dont_touch [trunk_nets]
 global_route -end_incremental

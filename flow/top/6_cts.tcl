@@ -23,14 +23,18 @@ set areas [floorplan_areas]
 lassign [dict get $areas spine] spine_x1 spine_y1 spine_x2 spine_y2
 lassign [dict get $areas west] west_x1 west_y1 west_x2 west_y2
 set trunk_y [expr {($spine_y1 + $spine_y2) / 2}]
+set root_y [expr {$trunk_y + [um $::env(TOP_TRUNK_ROOT_OFFSET_UM)]}]
 set segment [um $::env(TOP_TRUNK_SEGMENT_UM)]
 set trunk_master [$db findMaster $::env(TOP_TRUNK_BUFFER)]
 
 # TRUNK BUFFERS
 # Every partition pin is reached through the same number of buffers and the
 # same length of wire. A buffer stands at each split and one every segment
-# between, all on one row of the spine. A buffer's output net is named after
-# it with a suffix, since a netlist can't give a net and an instance one name.
+# between, all on one row of the spine. The root from the west edge to the
+# midpoint runs on a row of its own: beside the western branches it added
+# its coupling to theirs alone, and the western partitions were clocked 20 ps
+# after the eastern ones at sign-off. A buffer's output net is named after it
+# with a suffix, since a netlist can't give a net and an instance one name.
 proc add_buffer {master name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
@@ -43,11 +47,17 @@ proc add_buffer {master name x y input} {
   return $output
 }
 
-proc drive {net from to name} {
+proc drive {net from to name {y ""}} {
+  if {$y eq ""} {
+    set y $::trunk_y
+  }
   set count [expr {max(1, int(ceil(abs($to - $from) / double($::segment))))}]
   for {set index 0} {$index < $count} {incr index} {
     set x [expr {$from + ($to - $from) * $index / $count}]
-    set net [add_buffer $::trunk_master clock_trunk_${name}_$index $x $::trunk_y $net]
+    set net [add_buffer $::trunk_master clock_trunk_${name}_$index $x $y $net]
+    if {$to < $from} {
+      lappend ::westward clock_trunk_${name}_$index
+    }
   }
   return $net
 }
@@ -72,8 +82,9 @@ proc branch {net level index} {
 }
 
 set pair_nets {}
+set westward {}
 set root_x [expr {$west_x1 + [um 2]}]
-set middle_net [drive $clock_net $root_x $middle root]
+set middle_net [drive $clock_net $root_x $middle root $root_y]
 branch $middle_net [expr {[llength $levels] - 1}] 0
 
 # REGISTER TAPS
@@ -83,11 +94,15 @@ branch $middle_net [expr {[llength $levels] - 1}] 0
 # trunk's arrival at every corner, and the delay buffers added in front of
 # the taps stand in for the partitions' own trees, which are cells too. Each
 # register goes to the nearer tap.
+# The taps stand off the trunk's row, so that their own wires, which run
+# along the spine to the station and the west region, keep away from the
+# trunk's.
 set tap_master [$db findMaster $::env(TOP_TAP_BUFFER)]
 set pair_x [lindex $levels 1]
+set tap_y [expr {$trunk_y + [um $::env(TOP_TAP_OFFSET_UM)]}]
 set taps [dict create \
-  west [list [lindex $pair_x 0] $trunk_y [dict get $pair_nets 0]] \
-  station [list [lindex $pair_x 1] $trunk_y [dict get $pair_nets 1]]]
+  west [list [lindex $pair_x 0] $tap_y [dict get $pair_nets 0]] \
+  station [list [lindex $pair_x 1] $tap_y [dict get $pair_nets 1]]]
 set tap_nets {}
 dict for {name tap} $taps {
   lassign $tap x y source
@@ -119,8 +134,21 @@ dict for {name pins} $registers {
   puts "tap $name: [llength $pins] registers"
 }
 
-# The trunk and the taps are legalized once and then held.
+# The trunk and the taps are legalized once and then held. A trunk buffer
+# has its input on the west side and its output on the east, so buffers that
+# drive westwards are mirrored: unmirrored, every westward segment was 1.8 um
+# longer than an eastward one, and the western partitions were clocked 7 ps
+# later.
 detailed_placement
+foreach name $westward {
+  set inst [$block findInst $name]
+  set x [[$inst getBBox] xMin]
+  set y [[$inst getBBox] yMin]
+  $inst setOrient [dict get {R0 MY MX R180 MY R0 R180 MX} [$inst getOrient]]
+  lassign [$inst getLocation] location_x location_y
+  $inst setLocation [expr {$location_x + $x - [[$inst getBBox] xMin]}] \
+    [expr {$location_y + $y - [[$inst getBBox] yMin]}]
+}
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
@@ -128,12 +156,15 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK RULE
-# Trunk wires run at double spacing on M6 and M7, which cuts their coupling.
-# They keep the least width: twice that (64 nm) is not in these layers' table
-# of widths, and the sign-off extraction gave the next width in the table
-# (160 nm) 3.6 times the resistance that the router's own extraction did, so
-# taps balanced to the latter came out 45 ps early against the partitions.
-create_ndr -name clock_trunk -width $::env(TOP_TRUNK_WIDTH) -spacing {M6:M7 *2}
+# Trunk wires run at wide spacing on M6 and M7. At double spacing the
+# western half of the spine, where the command and table nets run to the
+# station, still gave its trunk wires up to 7 fF of coupling against 1.6 fF
+# in the eastern half. They keep the least width: twice that (64 nm) is not
+# in these layers' table of widths, and the sign-off extraction gave the next
+# width in the table (160 nm) 3.6 times the resistance that the router's own
+# extraction did, so taps balanced to the latter came out 45 ps early against
+# the partitions.
+create_ndr -name clock_trunk -width $::env(TOP_TRUNK_WIDTH) -spacing $::env(TOP_TRUNK_SPACING)
 set trunk_net_names {}
 foreach net [$block getNets] {
   if {[string match clock_trunk_* [$net getName]]} {
@@ -165,39 +196,44 @@ set_dont_touch [trunk_cells]
 set_dont_touch [trunk_nets]
 
 # SCAN RETURN
-# The chains end in the far partition and run the length of the spine back
-# to scan_out on the west edge. Placement buffered them for wires on the low
+# The chains leave the far partition and run the length of the spine back to
+# the first of the top's flops. Placement buffered them for wires on the low
 # layers, every 60 um or so. Those buffers are taken out, and each net gets
 # strong repeaters at a longer spacing on the spine's upper layers, from the
-# partition's pin to the port's, held against later repair.
+# partition's pin to the flop's, held against later repair.
 set repeater_master [$db findMaster $::env(TOP_TRUNK_BUFFER)]
 set spacing [um $::env(TOP_SPINE_REPEATER_UM)]
 set repeater_y [expr {$trunk_y + [um 3]}]
-foreach port [get_ports scan_out*] {
+set last_part [get_full_name [lindex [get_cells u_part*] end]]
+foreach source [get_pins $last_part/scan_out*] {
   set buffers {}
-  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-  while {[llength $driver] == 1 && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    set cell [get_cells -of_objects $driver]
+  set load [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"]
+  while {[llength $load] == 1 && [string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} {
+    set cell [get_cells -of_objects $load]
     lappend buffers [get_full_name $cell]
-    set driver [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/A]] \
-      -filter "direction == output"]
+    set load [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] \
+      -filter "direction == input"]
   }
+  if {[llength $load] != 1} {
+    error "[get_full_name $source] reaches [llength $load] loads past its buffers, not one flop"
+  }
+  set load_name [get_full_name $load]
   if {[llength $buffers]} {
     remove_buffers {*}$buffers
   }
 
-  # The port keeps its net, whose name is the port's, and the partition's
-  # pin moves to a new net at the head of the chain.
-  set bterm [$block findBTerm [get_full_name $port]]
-  set port_net [$bterm getNet]
-  set source [sta::sta_to_db_pin $driver]
-  set from [[$source getBBox] xCenter]
-  set to [[[lindex [$bterm getBPins] 0] getBBox] xCenter]
+  # The flop keeps its net, and the partition's pin moves to a new net at
+  # the head of the return.
+  set driver [sta::sta_to_db_pin $source]
+  set sink [sta::sta_to_db_pin [get_pins $load_name]]
+  set sink_net [$sink getNet]
+  set from [[$driver getBBox] xCenter]
+  set to [[$sink getBBox] xCenter]
   set count [expr {int(ceil(abs($from - $to) / double($spacing))) + 1}]
-  regexp {\[(\d+)\]} [$bterm getName] -> chain
-  $source disconnect
+  regexp {\[(\d+)\]} [get_full_name $source] -> chain
+  $driver disconnect
   set net [odb::dbNet_create $block scan_return_${chain}_in]
-  $source connect $net
+  $driver connect $net
   for {set index 0} {$index < $count} {incr index} {
     set x [expr {$from + ($to - $from) * $index / ($count - 1)}]
     set net [add_buffer $repeater_master scan_return_${chain}_$index $x $repeater_y $net]
@@ -206,7 +242,7 @@ foreach port [get_ports scan_out*] {
   set last [[$block findInst scan_return_${chain}_[expr {$count - 1}]] findITerm Y]
   $last disconnect
   odb::dbNet_destroy $net
-  $last connect $port_net
+  $last connect $sink_net
 }
 detailed_placement
 set return_cells [get_cells scan_return_*]
@@ -239,10 +275,8 @@ set_net_routing -layers $::env(TOP_LONG_NET_LAYERS) [get_nets $long_nets]
 
 # PORT BUFFERS
 # Every west port that switches gets a buffer of its own beside its pin.
-# The clock has its trunk, the scan enable its own tree and scan_out the
-# last repeater of its return. The readout ports stand over the partitions,
-# where the top has no rows: each partition's readout pin drives its port
-# straight up.
+# The clock has its trunk and the scan enable its own tree. The scan_out and
+# readout ports got theirs in placement.
 set west_x [expr {$west_x1 + [um 0.5]}]
 foreach port [get_ports {rst_n cmd_* rsp_* strobe scan_in*}] {
   set bterm [$block findBTerm [get_full_name $port]]
@@ -255,8 +289,10 @@ detailed_placement
 
 # Repairs would put hold buffers on the readout nets in the spine, and their
 # wires would run the partition's height down and back up on M7. The nets
-# are held as they are instead.
-set_dont_touch [get_nets -of_objects [get_ports rdo*]]
+# on both sides of the north port buffers are held as they are instead.
+set north_buffers [get_cells port_rdo*]
+set_dont_touch $north_buffers
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $north_buffers]]
 
 # REPAIR
 # The SDC is read again now that the tree stands, so that the port budgets

@@ -101,12 +101,18 @@ proc tap_gap {pins estimate} {
   return [expr {$target - [mean_arrival $pins slow]}]
 }
 
+# The first delay buffer hangs on a trunk net, which is otherwise held, so
+# its hold is lifted for the change alone.
 proc add_delay {name count} {
   set tap [[ord::get_db_block] findInst clock_tap_$name]
   set location [lmap value [$tap getLocation] {ord::dbu_to_microns $value}]
   for {set index 0} {$index < $count} {incr index} {
+    set upstream [[$tap findITerm A] getNet]
+    set held [$upstream isDoNotTouch]
+    $upstream setDoNotTouch 0
     insert_buffer -buffer_cell $::env(TOP_TAP_DELAY) -load_pins [get_pins clock_tap_$name/A] \
       -location $location -buffer_name clock_tap_${name}_delay -net_name clock_tap_${name}_delayed
+    $upstream setDoNotTouch $held
   }
 }
 
@@ -122,10 +128,13 @@ proc remove_delay {name} {
     return 0
   }
   set upstream [[$driver findITerm A] getNet]
+  set held [$upstream isDoNotTouch]
+  $upstream setDoNotTouch 0
   $tap_input disconnect
   $tap_input connect $upstream
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
+  $upstream setDoNotTouch $held
   return 1
 }
 
@@ -158,6 +167,28 @@ proc balance_taps {estimate} {
       }
     }
     puts [format "tap %s: %+d delay buffers, %.1f ps left" $name $added $gap]
+
+    # A delay buffer is a step of about 16 ps, so the tap buffer's own size
+    # trims what is left.
+    set tap [get_cells clock_tap_$name]
+    set best [get_property $tap ref_name]
+    set best_gap $gap
+    foreach master $::env(TOP_TAP_TRIM) {
+      if {$master eq $best} {
+        continue
+      }
+      replace_cell $tap $master
+      set trial [tap_gap $pins $estimate]
+      if {abs($trial) < abs($best_gap)} {
+        set best $master
+        set best_gap $trial
+      }
+    }
+    if {[get_property $tap ref_name] ne $best} {
+      replace_cell $tap $best
+      set best_gap [tap_gap $pins $estimate]
+    }
+    puts [format "tap %s: %s, %.1f ps left" $name $best $best_gap]
   }
 }
 
