@@ -45,8 +45,10 @@ The design has two modes. In ``func`` the clock runs at 833.333 ps. In
 ``shift`` the scan enable ``scan_en`` is 1 and ``clk`` runs at 10 ns. Capture
 runs in ``func``. Every flip-flop is a scan flip-flop. Each partition has eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. At the top, chain ``c``
-passes the top's own flip-flops and then partitions 0 to 7 in turn, and returns
-to ``scan_out[c]``. The SRAMs' chip enables are held low while ``scan_en`` is
+enters partition 0 from ``scan_in[c]`` and passes partitions 0 to 7 in turn, as
+the RTL wires them. From partition 7 it returns along the spine through the
+top's own flip-flops and a port buffer to ``scan_out[c]``, so scan insertion
+rewires only the ``scan_out`` ports. The SRAMs' chip enables are held low while ``scan_en`` is
 1, so shifting writes nothing into them. The lane clock gates take ``scan_en``
 on their test enable.
 
@@ -295,11 +297,18 @@ Floorplan
 ---------
 
 The die is a strip of about 7:1, first sized at about 846 x 120 um and now
-923.8 x 126.4 um, which follows from the partition outline. The eight
+923.8 x 129.1 um, which follows from the partition outline. The eight
 partitions stand in one row along the north edge, each the same abstract placed
 unflipped, with plain channels of at most 12 um between them. A west region of about 24 um
 holds the command decoder, the tables and the sequencer, and a south spine of
 about 16 um runs under the partitions.
+
+North port-buffer rows. Every top port has a buffer of the top's own. For the
+readout ports, a strip of eight rows (2.16 um) runs along the north edge a
+0.54 um halo above the partitions, and each ``rdo<i>_*`` buffer stands in it
+below its port and above its partition pin. The strip adds 2.7 um to the die
+height. The readout buffers are BUFx3 (LVT), which the partition's readout
+budget allows for with 20 ps for buffer and stub. The channels stay plain.
 
 The partition outline was first about 92 x 102 um, and at RTL freeze it was
 set to 101.952 x 108.000 um (102 x 109 um before rounding to the grid) for 54%
@@ -328,12 +337,20 @@ southwest corner to the spine midpoint, splits twice to the partition pairs and
 once more to each partition's ``clk`` pin, so every partition sees the same
 arrival. The top's own registers get taps delayed to the partitions' arrival
 plus their internal insertion, which the top reads from the partition's timing
-view.
+view. The top's port budgets count from its registers' mean arrival, so this
+places that mean where the partitions' registers are clocked.
+
+The trunk is symmetric east to west only if its wires are. Buffers that drive
+westwards are mirrored, so that every segment runs from an output to the next
+input over the same length. The root from the west edge to the midpoint runs on
+a row of its own, 4 um below the branches, and the trunk keeps eight times the
+least spacing on M6 and M7, which keeps the command and table nets of the
+western spine off its wires. The taps stand 1 um off the trunk's row.
 
 The path to each partition pin is about 806 um. RVT buffers on M6 take about
 45 ps per 100 um at SS, so an RVT trunk would take 410 to 440 ps and land the
 gated lane flip-flops past 595 ps. The trunk therefore uses LVT buffers on M6
-with a double-spacing rule, at about 32 to 38 ps per 100 um. The plan asked
+with a wide-spacing rule, at about 32 to 38 ps per 100 um. The plan asked
 for double width as well, but the kit's M6 and M7 allow no width at twice the
 minimum, and the next legal width extracts at several times the router's
 resistance, so the trunk keeps the minimum width. Our
