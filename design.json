@@ -49,6 +49,7 @@
       "+test=dr5 +seed=6 +lanes=6",
       "+test=reset +seed=7 +lanes=6 +verilator+rand+reset+2",
       "+test=reset +seed=11 +lanes=6 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset +seed=139 +lanes=6 +verilator+rand+reset+2 +verilator+seed+139",
       "+test=errors +seed=8 +lanes=6",
       "+test=strobe +seed=9 +lanes=6",
       "+test=backpressure +seed=10 +lanes=6"

@@ -9,7 +9,7 @@ BENCH_PYTHON ?= python3
 
 # Plusargs of each run. The reset runs also start from random register
 # contents, in Verilator by its plusarg and in the simulator by its option.
-BENCH_RUNS := workload dr1 dr2 dr3 dr4 dr5 reset reset_again errors strobe backpressure
+BENCH_RUNS := workload dr1 dr2 dr3 dr4 dr5 reset reset_again reset_third errors strobe backpressure
 BENCH_ARGS_workload := +test=workload +seed=1 +lanes=6
 BENCH_ARGS_dr1 := +test=dr1 +seed=2 +lanes=6
 BENCH_ARGS_dr2 := +test=dr2 +seed=3 +lanes=6
@@ -18,11 +18,18 @@ BENCH_ARGS_dr4 := +test=dr4 +seed=5 +lanes=6
 BENCH_ARGS_dr5 := +test=dr5 +seed=6 +lanes=6
 BENCH_ARGS_reset := +test=reset +seed=7 +lanes=6 +verilator+rand+reset+2
 BENCH_ARGS_reset_again := +test=reset +seed=11 +lanes=6 +verilator+rand+reset+2 +verilator+seed+11
+BENCH_ARGS_reset_third := +test=reset +seed=139 +lanes=6 +verilator+rand+reset+2 +verilator+seed+139
 BENCH_ARGS_errors := +test=errors +seed=8 +lanes=6
 BENCH_ARGS_strobe := +test=strobe +seed=9 +lanes=6
 BENCH_ARGS_backpressure := +test=backpressure +seed=10 +lanes=6
 BENCH_RANDOM_reset := 7
 BENCH_RANDOM_reset_again := 11
+BENCH_RANDOM_reset_third := 139
+
+# Seed 139 was picked from 400 tried because its random start leaves a lane
+# holding element 127, which tests that reset clears the lane's holding flag:
+# without that reset the lane writes the element after reset, and a stream
+# appears that no refresh asked for. Most seeds never set this up.
 
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS)
 BENCH_BINARY := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
