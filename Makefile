@@ -9,6 +9,7 @@ include tb/checks.mk
 include scripts/checks.mk
 include flow/partition/partition.mk
 include flow/top/top.mk
+include flow/handoff/handoff.mk
 
 .PHONY: help
 help:
@@ -16,6 +17,7 @@ help:
 	@echo "make synth       netlists of both levels"
 	@echo "make place-partition place-top   both levels through detailed placement"
 	@echo "make signoff     every level to GDS, then the sign-off command"
+	@echo "make handoff     hand-off views of both levels in build/handoff"
 
 # SIGN-OFF
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.

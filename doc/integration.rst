@@ -1,62 +1,292 @@
 Palila-TTD integration notes
 ============================
 
-Palila-TTD is delivered as a block for the phased-array ASIC: the top
-``palila_ttd`` with eight placements of the hardened partition
-``ttd_partition``. These notes list what the chip around it must provide and
-what it can rely on. Port timing and packet formats are in the interface
-notes.
+Palila-TTD is delivered as one hardened block, ``palila_ttd``, for the
+phased-array ASIC. It holds eight placements of the hardened partition
+``ttd_partition`` (``u_part0`` to ``u_part7``) in a row along its north edge,
+and the top logic on a south spine and at the west end. These notes give
+what the chip needs to place, power, clock and time the block. What is seen
+at the ports is in the Palila-TTD interface notes.
 
-Element-channel tiles
----------------------
+Every figure below names the run that made it. The top's floorplan is being
+changed to add a strip of port-buffer rows above the partitions, so the
+top's die size, clock arrivals and flat slack are those of the clean rebuild
+of commit 97ab5c6 (the run record *Both levels rebuilt from a clean
+checkout, and sign-off*) and will be replaced by the figures of the run that
+decides the new floorplan. Figures that rest on the SRAMs' typical-only
+Liberty are estimates.
 
-- Each tile row under partition ``i`` reads ``rdo<i>_*``. A tile must keep one
-  copy of its element's 128-bit word for each bank and select the copy named by
-  ``rdo<i>_bank``. The stream of a new beam arrives before the switch, into the
-  bank that is not active, so the switch is only a change of ``rdo<i>_bank``.
-- ``rdo<i>_bank`` is a level outside the handshake. It changes in the same
-  cycle in all eight partitions, 4 cycles after the strobe is sampled.
-- A beat stays on the port until ``rdo<i>_ready`` takes it. Holding
-  ``rdo<i>_ready`` low delays ``armed`` and the next beam, and never loses a
-  beat.
-- After a reset no bank holds valid codes until the first refresh has been
-  streamed.
+Outline and orientation
+-----------------------
 
-Host
-----
+============================  ==========================  ============================
+figure                        value                       run
+============================  ==========================  ============================
+partition die                 101.952 x 108.000 um        RTL freeze
+partition layers              M1 to M6                    all runs
+top die                       923.832 x 126.360 um        clean rebuild of 97ab5c6
+top layers                    M1 to M7, M8 and M9 power   all runs
+partition origins at the top  x = 25.488 + 113.616 i um,  clean rebuild of 97ab5c6
+                              y = 17.280 um
+channels between partitions   11.664 um                   clean rebuild of 97ab5c6
+============================  ==========================  ============================
 
-- Write the beam table, subband table and calibration words, then send
-  ``REFRESH``. Its response means every partition has written the new codes.
-  Poll ``STATUS`` until ``armed`` is set before sending the strobe, or send it
-  late enough: a strobe that finds ``armed`` clear is dropped and counted.
-- A ``REFRESH`` sent while the previous streams run is answered ``BUSY`` and
-  must be sent again later.
-- The command link is blocking. The host must take every response word.
+All eight partitions use the same abstract, placed unflipped (R0, ``N`` in
+DEF). The spine wiring and the clock trunk are built for the unflipped pin
+positions, and flat timing covers only that placement.
 
-Clock, reset and test
----------------------
+The partition's pins are on M5. The spine, clock, reset and scan pins are
+on the south edge and the readout pins on the north edge.
 
-- ``clk`` enters at the south end of the west edge, at 1.2 GHz. There is no
-  other clock and no asynchronous input.
-- ``rst_n`` is synchronous. One cycle low is enough; it clears no SRAM.
-- Scan: eight chains, ``scan_in[c]`` to ``scan_out[c]``, through the top's own
-  flip-flops and then partitions 0 to 7. Shift at 100 MHz with ``scan_en`` high.
-  The SRAMs are not written while ``scan_en`` is high. Chains through ASAP7
-  scan flip-flops invert at every stage, since those cells have only ``QN``.
+=================================  =====  ==================
+pins                               side   x range (um)
+=================================  =====  ==================
+spine in (``spi_*``)               south  21.5 to 65.2
+spine return (``spo_*``)           south  36.2 to 82.4
+``clk``, ``rst_n``                 south  50.5, 51.5
+scan (``scan_*``)                  south  22.9 to 79.1
+readout (``rdo_*``)                north  28.7 to 37.2
+=================================  =====  ==================
+
+The partition abstract blocks M1 to M6 over its whole outline, and leaves
+M7 and above free for the top. The top's abstract has its signal pins on M4
+along the west edge (``clk``, ``rst_n``, ``cmd_*``, ``rsp_*``, ``strobe``,
+``scan_*``) and on M5 along the north edge (``rdo<i>_*`` directly above
+partition ``i``). It blocks M1 to M9 over the die, and its supply pins are
+the M9 straps.
 
 Power
 -----
 
-- VDD and VSS bumps at about 50 um pitch on M9 over the whole block. M8 and M9
-  carry only power, and no signal of the chip may cross the block above M7.
+The partition's VDD and VSS pins are its M6 straps, 0.288 um wide at a
+5.4 um pitch, running east to west across the core. The top's grid has:
+
+- M1 and M2 rails in the west region and the spine, with M5 and M6 straps at
+  the partition's pitch.
+- M7 straps (0.544 um at a 5.4 um pitch) over the whole core. Over the
+  partitions they land on the partition's M6 pins through V6.
+- An M8 and M9 mesh (1.6 um straps at a 10.8 um pitch), which forms the
+  top's supply pins on M9.
+
+The chip must feed the M9 straps from bumps. We analysed the drop with VDD
+and VSS bumps at a 50 um pitch, each rail's bumps on a grid of its own
+offset by half a pitch, and each bump feeding the straps under its 16 um
+pad. The sources are written by the top's final stage and listed in the
+top's sign-off configuration. No signal of the chip may cross the block
+above M7.
+
+=====================================  ==============  ==========================
+static IR drop                         measured        limit
+=====================================  ==============  ==========================
+partition alone                        0.50%           1%
+top                                    1.70%           2%
+=====================================  ==============  ==========================
+
+Both figures are sign-off's, from the clean rebuild of 97ab5c6. Each SRAM
+is counted active (1.5 mW per ``fakeram_256x64``, 1.0 mW per
+``fakeram7_128x64``). The two limits add up to the specification's 3% per
+rail.
+
+Clock
+-----
+
+``clk`` enters on M4 at the south end of the west edge (1.788 um above the
+southwest corner). The chip should bring it there with a short stub, since
+the block's trunk starts at that pin. The trunk runs LVT buffers on M6 and
+M7 along the spine to its midpoint, splits twice to the partition pairs and
+once more to each partition's ``clk`` pin. The top's registers hang on two
+taps of the trunk, delayed until they meet the partitions' registers.
+
+Arrivals from the top's ``clk`` port, from the top's final clock report of
+the clean rebuild of 97ab5c6:
+
+===============================  ================  ================
+point                            SS                FF
+===============================  ================  ================
+partition ``clk`` pins           306.3 to 316.6    210.9 to 219.0
+partition insertion (view)       162.4             93.1
+partition registers              468.7 to 479.0    304.0 to 312.1
+top registers                    464.9 to 479.3    306.1 to 312.6
+===============================  ================  ================
+
+All figures are in ps. The western partitions (``u_part0`` to ``u_part3``)
+see their pins about 9 ps later than the eastern ones at SS.
+
+Measured flat at every flip-flop by our clock report in the same run, the
+insertion ran from 507.9 to 544.9 ps at SS (at most 595 ps), and the skew
+was 37.1, 30.2 and 26.8 ps at SS, TT and FF (at most 100 ps). These figures
+reach the flip-flops behind the lane clock gates inside the partitions.
+Sign-off of the partition alone read 177 ps of clock arrival at SS and
+11.9 ps of skew.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers of its
+level, as the sign-off command measures it once the tree is built, and not
+from the clock port. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
+load 4 fF. Setup has 25 ps of uncertainty and hold 8 ps, and cells and wires
+are derated by 5% either way, the SRAMs by 10%.
+
+Top, ``palila_ttd``:
+
+===============================  =====  ===============  ===============
+ports                            dir    func, max / min  shift, max / min
+===============================  =====  ===============  ===============
+``rst_n``                        in     375 / 0          3000 / 0
+``cmd_valid``, ``cmd_data``      in     375 / 0          3000 / 0
+``cmd_ready``                    out    375 / 0          3000 / 0
+``rsp_ready``                    in     375 / 0          3000 / 0
+``rsp_valid``, ``rsp_data``      out    375 / 0          3000 / 0
+``strobe``                       in     415 / 0          3000 / 0
+``rdo<i>_ready``                 in     295 / 0          3000 / 0
+``rdo<i>_*`` outputs             out    295 / 0          3000 / 0
+``scan_en``, ``scan_in``         in     375 / 0          3000 / 0
+``scan_out``                     out    100 / 0          3000 / 0
+===============================  =====  ===============  ===============
+
+Partition, ``ttd_partition``:
+
+===============================  =====  ===============  ===============
+ports                            dir    func, max / min  shift, max / min
+===============================  =====  ===============  ===============
+``rst_n``, ``spi_*``             in     480 / 0          3000 / 0
+``spo_*``                        out    480 / 0          3000 / 0
+``rdo_ready``                    in     315 / -20        3000 / -20
+``rdo_*`` outputs                out    315 / 0          3000 / 0
+``scan_en``, ``scan_in``         in     480 / 0          3000 / 0
+``scan_out``                     out    480 / 0          3000 / 0
+===============================  =====  ===============  ===============
+
+All values are in ps. The scan ports are held to the specification's budget
+in shift only. In func the top gives its scan inputs the west edge's 375 ps
+and ``scan_out`` 100 ps, because nothing samples it there. The partition's
+readout budget of 315 ps is the top's 295 ps plus about 20 ps for the top's
+port buffer and wire. One set of partition budgets serves all eight
+placements.
+
+Rebudget
+--------
+
+The first flat run (layouts of 2e28515 and c355099, run record *First flat
+run and the rebudget*) missed hold at FF in the four western partitions, on
+the path from ``rdo<i>_ready`` into the readout buffer. Their clock arrives
+later than the top's mean, against which ``rdo<i>_ready`` is budgeted with
+a minimum of 0. We kept 20 ps of hold inside the partition on
+``rdo_ready`` (a minimum input delay of -20 ps in both modes), and rebuilt
+both levels with it in the clean rebuild of 97ab5c6.
+
+Worst slack through the ports of each instance, in ps, before and after the
+rebudget:
+
+========  ==================  ==================  ==================
+instance  setup, SS func      hold, FF func       hold, FF shift
+========  ==================  ==================  ==================
+u_part0   +58.3 to +43.2      -5.8 to +0.1        -3.8 to +4.8
+u_part1   +57.5 to +42.1      -5.0 to +1.0        -3.0 to +5.7
+u_part2   +58.6 to +43.9      -5.7 to -0.5        -3.8 to +4.3
+u_part3   +57.1 to +43.6      -4.4 to -0.1        -2.5 to +4.6
+u_part4   +42.9 to +26.5      +7.6 to +15.1       +9.5 to +19.8
+u_part5   +42.8 to +26.2      +7.7 to +15.3       +9.6 to +20.1
+u_part6   +41.3 to +25.0      +9.1 to +16.5       +11.0 to +21.2
+u_part7   +25.8 to +24.1      +9.8 to +17.3       +11.8 to +22.0
+========  ==================  ==================  ==================
+
+The path into the readout buffer now meets. The worst hold after the
+rebudget runs from ``rdo<i>_ready`` to ``spo_busy`` in ``u_part2`` and
+``u_part3``, and flat timing still misses by 0.5 ps at FF in func.
+
+Flat timing
+-----------
+
+Flat timing reads the top's netlist with the partition's netlist under each
+``u_part<i>``, and sign-off's parasitics of each level under its own path,
+with the top's constraints. In the clean rebuild of 97ab5c6 it gave:
+
+=====  ======  ===================  ====================================
+mode   corner  worst slack (ps)     path
+=====  ======  ===================  ====================================
+func   SS      setup +19.9          ``rsp_ready`` to the response register
+func   FF      hold -0.5            ``rdo2_ready`` to ``u_part2`` ``spo_busy``
+shift  SS      setup +6304.4        ``u_part7`` to ``scan_out[2]``
+shift  FF      hold +4.3            ``rdo2_ready`` to ``u_part2`` ``spo_busy``
+=====  ======  ===================  ====================================
+
+The hand-off holds the same figures by instance and mode (see below).
+
+Scan
+----
+
+There are eight chains. Chain ``c`` runs from ``scan_in[c]`` through
+``u_part0`` to ``u_part7`` in turn, entering each partition at its
+``scan_in[c]`` and leaving at its ``scan_out[c]``. It then returns west
+through the top's flip-flops to ``scan_out[c]``. The long return from
+``u_part7`` therefore ends on a register input rather than on the port.
+
+- Shift runs at 100 MHz with ``scan_en`` high. Every port then has 3 ns
+  each way.
+- Each partition chain holds 573 or 574 flip-flops. The whole chains held
+  4,754 to 4,763 in the clean rebuild of 97ab5c6, in the previous order.
+- ASAP7 scan flip-flops have only ``QN``, so a chain inverts at every stage.
+  Our scan-shift run reports for each chain whether it inverts end to end
+  (chains 1, 3, 5 and 7 did in the clean rebuild).
+- The SRAMs are not written while ``scan_en`` is high.
+
+SRAM models
+-----------
+
+Each partition holds two ``fakeram7_128x64`` (calibration) and two
+``fakeram_256x64`` (code store) from the ASAP7 kit, 32 in all. The kit gives
+them one typical Liberty view, with a 218 ps read and 50 ps setup and hold,
+which stands in at SS, TT and FF. The constraints derate them by 10% either
+way, twice the cells' derate. Every slack through an SRAM is therefore an
+estimate, and so are the partition's timing views, the flat timing and the
+power and drop figures.
+
+The kit's SRAMs come without layout, so the GDS of both levels holds each of
+them as an empty cell of the macro's name, which the chip's GDS must fill.
 
 Hand-off views
 --------------
 
-``make gds-partition views-partition gds-top`` builds the views that
-integration needs: the partition's GDS, its LEF abstract and one Liberty view
-per corner (SS, TT and FF, each written in a session of its own from the
-routed database), the top's merged GDS, and each level's netlist and SPEF
-under ``build/<level>/final/``. The SDC of each level and mode is in
-``constraints/``. Figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+``make handoff`` builds both levels to their final layouts, the partition's
+views and the flat timing, and writes the hand-off into ``build/handoff``.
+Flat timing reads sign-off's parasitics, so the sign-off command must have
+run on the same layouts first (``make signoff``).
+``make handoff-views`` gathers the same folder from what is built already
+and starts no layout stage. It fails when any view is missing or empty, or
+when a flat timing session did not end on its verdict line. A run with
+timing misses is handed off, and its tables show them.
+
+==============================================  ===============================================
+file                                            contents
+==============================================  ===============================================
+``ttd_partition/ttd_partition.gds``             partition layout
+``ttd_partition/ttd_partition.lef``             partition abstract with its M6 supply pins
+``ttd_partition/ttd_partition_SS.lib``          partition timing view at SS (also TT and FF)
+``ttd_partition/ttd_partition.v``               final netlist without fill, tap and decap cells
+``ttd_partition/ttd_partition_physical.v``      final netlist with them and the supply pins
+``ttd_partition/ttd_partition.spef``            parasitics, one file for all corners
+``ttd_partition/ttd_partition_func.sdc``        constraints in func (also shift)
+``palila_ttd/palila_ttd.gds``                   top layout with the partition merged in
+``palila_ttd/palila_ttd.lef``                   top abstract with its M9 supply pins
+``palila_ttd/palila_ttd.v``                     final netlist without fill, tap and decap cells
+``palila_ttd/palila_ttd_physical.v``            final netlist with them and the supply pins
+``palila_ttd/palila_ttd.spef``                  parasitics, one file for all corners
+``palila_ttd/palila_ttd_func.sdc``              constraints in func (also shift)
+``timing/flat_slack.txt``                       flat slack by instance, mode and corner
+``timing/flat_SS_func.txt``                     report of one flat session (also the others)
+``MANIFEST.txt``                                size, md5 and make target of each file
+==============================================  ===============================================
+
+Each partition timing view was written from the routed database in a
+session with its corner alone, from the constraints without driving cells.
+Its arcs include the partition's insertion, which it also states as the
+clock tree path, and leave out the derates, which the reading level adds.
+
+The kit's extraction rules hold a single model with no corner tables, so one
+SPEF per level serves SS, TT and FF. The hand-off takes sign-off's
+extraction, which flat timing reads, and fails if its corner files ever
+differ. The partition's abstract and its three timing views are also
+committed in ``views/`` by ``make handoff-commit-views``, each with a first
+line that says it is generated.
