@@ -125,7 +125,8 @@ if {$mode eq "func"} {
     lassign [lindex $arrivals 0] earliest earliest_pin
     lassign [lindex $arrivals end] latest latest_pin
 
-    say [format "%-8s %6s %10s %10s" owner flops "min ps" "max ps"]
+    say [format "%-8s %6s %10s %10s %10s %10s" owner flops "pin ps" "min ps" "mean ps" "max ps"]
+    set pin_times {}
     foreach group [concat top $partitions] {
         set times [lmap item $arrivals {
             if {[owner [lindex $item 1]] ne $group} continue
@@ -136,7 +137,35 @@ if {$mode eq "func"} {
             incr misses
             continue
         }
-        say [format "%-8s %6d %10.1f %10.1f" $group [llength $times] [lindex $times 0] [lindex $times end]]
+
+        # A partition's clock pin is a hierarchical pin, which the timer
+        # doesn't time, so its arrival is read at the first cells behind it.
+        set pin_text "-"
+        if {$group ne "top"} {
+            set loads [get_pins -quiet -of_objects [get_nets $group/clk] -filter "direction == input"]
+            set load_times {}
+            foreach load $loads {
+                set arrival [get_property $load arrival_max_rise]
+                if {$arrival ne "" && abs($arrival) < 1e20} {
+                    lappend load_times $arrival
+                }
+            }
+            if {![llength $load_times]} {
+                say "FAIL  $group/clk reaches no timed cell"
+                incr misses
+            } else {
+                set pin_time [tcl::mathfunc::min {*}$load_times]
+                lappend pin_times $pin_time
+                set pin_text [format %.1f $pin_time]
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        say [format "%-8s %6d %10s %10.1f %10.1f %10.1f" $group [llength $times] $pin_text \
+            [lindex $times 0] $mean [lindex $times end]]
+    }
+    if {[llength $pin_times]} {
+        say [format "partition clock pins: %.1f to %.1f ps, spread %.1f ps" [tcl::mathfunc::min {*}$pin_times] \
+            [tcl::mathfunc::max {*}$pin_times] [expr {[tcl::mathfunc::max {*}$pin_times] - [tcl::mathfunc::min {*}$pin_times]}]]
     }
     say "latest flops:"
     foreach item [lreverse [lrange $arrivals end-4 end]] {
