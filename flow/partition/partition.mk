@@ -193,7 +193,10 @@ $(PART_FINAL)/partition_routed.png: $(PART_FINAL)/ttd_partition.def $(PART_FLOW)
 $(PART_PLACE)/5_dpl.def: $(PART_PLACE)/5_dpl.odb ;
 
 # SIGN-OFF
+# The hand-off copies of the views are made first, since sign-off compares
+# the committed views with them.
 signoff-partition: gds-partition views-partition $(PART_FINAL)/partition_routed.png
+	@$(MAKE) --no-print-directory handoff-partition-views
 	signoff run signoff/ttd_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # FLOORPLAN AND SCAN TARGETS
