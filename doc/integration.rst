@@ -8,13 +8,11 @@ and the top logic on a south spine and at the west end. These notes give
 what the chip needs to place, power, clock and time the block. What is seen
 at the ports is in the Palila-TTD interface notes.
 
-Every figure below names the run that made it. The top's floorplan is being
-changed to add a strip of port-buffer rows above the partitions, so the
-top's die size, clock arrivals and flat slack are those of the clean rebuild
-of commit 97ab5c6 (the run record *Both levels rebuilt from a clean
-checkout, and sign-off*) and will be replaced by the figures of the run that
-decides the new floorplan. Figures that rest on the SRAMs' typical-only
-Liberty are estimates.
+Every figure below names the run that made it. Unless a table says
+otherwise, the figures are those of the release run of commit 45bb1b9 (run
+record *Release 1.0*), whose layouts are those of the closing round (record
+*Closure of the first full pass*). Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
 Outline and orientation
 -----------------------
@@ -24,11 +22,13 @@ figure                        value                       run
 ============================  ==========================  ============================
 partition die                 101.952 x 108.000 um        RTL freeze
 partition layers              M1 to M6                    all runs
-top die                       923.832 x 126.360 um        clean rebuild of 97ab5c6
+top die                       923.832 x 129.060 um        release 45bb1b9
 top layers                    M1 to M7, M8 and M9 power   all runs
-partition origins at the top  x = 25.488 + 113.616 i um,  clean rebuild of 97ab5c6
+partition origins at the top  x = 25.488 + 113.616 i um,  release 45bb1b9
                               y = 17.280 um
-channels between partitions   11.664 um                   clean rebuild of 97ab5c6
+channels between partitions   11.664 um                   release 45bb1b9
+north port-buffer rows        8 rows (2.16 um) from       release 45bb1b9
+                              y = 125.820 um
 ============================  ==========================  ============================
 
 All eight partitions use the same abstract, placed unflipped (R0, ``N`` in
@@ -82,7 +82,7 @@ partition alone                        0.50%           1%
 top                                    1.70%           2%
 =====================================  ==============  ==========================
 
-Both figures are sign-off's, from the clean rebuild of 97ab5c6. Each SRAM
+Both figures are sign-off's, from the release run of 45bb1b9. Each SRAM
 is counted active (1.5 mW per ``fakeram_256x64``, 1.0 mW per
 ``fakeram7_128x64``). The two limits add up to the specification's 3% per
 rail.
@@ -97,27 +97,31 @@ M7 along the spine to its midpoint, splits twice to the partition pairs and
 once more to each partition's ``clk`` pin. The top's registers hang on two
 taps of the trunk, delayed until they meet the partitions' registers.
 
-Arrivals from the top's ``clk`` port, from the top's final clock report of
-the clean rebuild of 97ab5c6:
+Arrivals from the top's ``clk`` port, in ps. The pins and registers come
+from the top's final clock report (router's extraction, partition views) and
+from our clock report on the flat netlists with sign-off's parasitics, both
+on the layouts of the release run:
 
-===============================  ================  ================
-point                            SS                FF
-===============================  ================  ================
-partition ``clk`` pins           306.3 to 316.6    210.9 to 219.0
-partition insertion (view)       162.4             93.1
-partition registers              468.7 to 479.0    304.0 to 312.1
-top registers                    464.9 to 479.3    306.1 to 312.6
-===============================  ================  ================
+===============================  ================  ================  ================
+point                            SS, router        FF, router        SS, sign-off
+===============================  ================  ================  ================
+partition ``clk`` pins           304.4 to 306.7    210.0 to 211.8    339.5 to 349.8
+partition insertion (view)       161.0             95.2              n/a
+partition registers, mean        465.4 to 467.8    305.2 to 306.9    509.5 to 520.4
+top registers                    465.1 to 468.2    303.0 to 308.6    516.7 to 520.5
+top registers, mean              466.7             306.3             518.4
+===============================  ================  ================  ================
 
-All figures are in ps. The western partitions (``u_part0`` to ``u_part3``)
-see their pins about 9 ps later than the eastern ones at SS.
+The top's port budgets count from the mean of its own registers, which the
+taps place where the partitions' registers are clocked. A chip that times
+the block from its ports should expect the partitions' pins within 2.3 ps of
+each other in the router's extraction and within 10.4 ps in sign-off's,
+the western ones later.
 
-Measured flat at every flip-flop by our clock report in the same run, the
-insertion ran from 507.9 to 544.9 ps at SS (at most 595 ps), and the skew
-was 37.1, 30.2 and 26.8 ps at SS, TT and FF (at most 100 ps). These figures
-reach the flip-flops behind the lane clock gates inside the partitions.
-Sign-off of the partition alone read 177 ps of clock arrival at SS and
-11.9 ps of skew.
+Measured flat at every flip-flop by our clock report, the insertion is at
+most 530.7 ps at SS (limit 595 ps), and the skew is 33.9, 23.6 and 19.2 ps
+at SS, TT and FF (at most 100 ps). These figures reach the flip-flops behind
+the lane clock gates inside the partitions.
 
 Port budgets
 ------------
@@ -201,15 +205,15 @@ Flat timing
 
 Flat timing reads the top's netlist with the partition's netlist under each
 ``u_part<i>``, and sign-off's parasitics of each level under its own path,
-with the top's constraints. In the clean rebuild of 97ab5c6 it gave:
+with the top's constraints. On the layouts of the release run it gave:
 
 =====  ======  ===================  ====================================
 mode   corner  worst slack (ps)     path
 =====  ======  ===================  ====================================
-func   SS      setup +19.9          ``rsp_ready`` to the response register
-func   FF      hold -0.5            ``rdo2_ready`` to ``u_part2`` ``spo_busy``
-shift  SS      setup +6304.4        ``u_part7`` to ``scan_out[2]``
-shift  FF      hold +4.3            ``rdo2_ready`` to ``u_part2`` ``spo_busy``
+func   SS      setup +9.6           ``rdo6_ready`` to ``u_part6`` readout entry
+func   FF      hold +10.5           lane scan input inside ``u_part3``
+func   FF      port hold +17.8      ``rdo3_ready`` to ``u_part3`` ``buffered[1]``
+shift  FF      hold +11.7           scan input inside ``u_part2``
 =====  ======  ===================  ====================================
 
 The hand-off holds the same figures by instance and mode (see below).
@@ -220,16 +224,17 @@ Scan
 There are eight chains. Chain ``c`` runs from ``scan_in[c]`` through
 ``u_part0`` to ``u_part7`` in turn, entering each partition at its
 ``scan_in[c]`` and leaving at its ``scan_out[c]``. It then returns west
-through the top's flip-flops to ``scan_out[c]``. The long return from
-``u_part7`` therefore ends on a register input rather than on the port.
+through the top's flip-flops and a port buffer to ``scan_out[c]``. The long
+return from ``u_part7`` therefore ends on a register input rather than on
+the port.
 
 - Shift runs at 100 MHz with ``scan_en`` high. Every port then has 3 ns
   each way.
-- Each partition chain holds 573 or 574 flip-flops. The whole chains held
-  4,754 to 4,763 in the clean rebuild of 97ab5c6, in the previous order.
+- Each partition chain holds 573 or 574 flip-flops, and the top adds 170 or
+  171 of its own. The whole chains hold 4,754 to 4,763 (release run).
 - ASAP7 scan flip-flops have only ``QN``, so a chain inverts at every stage.
   Our scan-shift run reports for each chain whether it inverts end to end
-  (chains 1, 3, 5 and 7 did in the clean rebuild).
+  (chains 1, 3, 5 and 7 do).
 - The SRAMs are not written while ``scan_en`` is high.
 
 SRAM models

@@ -17,6 +17,11 @@ first flat run, both levels          2e28515    flat timing     +22.4     0     
 clean rebuild, partition             97ab5c6    GDS, sign-off   +25.0     0          +8.5            0         0          53.8%, 21,081 cells
 clean rebuild, top                   97ab5c6    GDS, sign-off   +15.6     0          +6.2            0         0          die 923.8 x 126.4 um
 clean rebuild, flat timing           97ab5c6    flat timing     +19.9     0          -0.5            n/a       n/a        158,761 cells
+partition, lane gate term removed    4f2af52    GDS, sign-off   +24.0     0          +10.5           0         0          54.0%, 21,184 cells
+top, north rows, balanced trunk      2c5c31c    GDS, sign-off   +5.8      0          +14.9           0         0          die 923.8 x 129.1 um
+closing round, flat timing           2c5c31c    flat timing     +9.6      0          +10.5           n/a       n/a        159,513 cells
+release 1.0, partition               45bb1b9    GDS, release    +24.0     0          +10.5           0         0          54.0%, 21,184 cells
+release 1.0, top                     45bb1b9    GDS, release    +5.8      0          +14.9           0         0          die 923.8 x 129.1 um
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -28,3 +33,5 @@ Records:
 - First flat run and the rebudget
 - RTL freeze and the partition outline
 - Both levels rebuilt from a clean checkout, and sign-off
+- Closure of the first full pass
+- Release 1.0
