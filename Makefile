@@ -10,6 +10,7 @@ include scripts/checks.mk
 include flow/partition/partition.mk
 include flow/top/top.mk
 include flow/handoff/handoff.mk
+include flow/eco1/eco1.mk
 
 .PHONY: help
 help:
