@@ -5,8 +5,10 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by reviewers who had no part in it. They worked concrete cases through
 it and reported only faults they could show. A second reading of the plan
 later added DR-7, which changed the architecture of the readout, and that
-change was reviewed in the same way. Each row gives the failing case, its
-severity, the fix, and the test or run that covers it.
+change was reviewed in the same way. Release 1.1, which adds the beam entries
+to the status word as an ECO of the released top, got the same review as the
+plan and added DR-8 to DR-12. Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it.
 
 =====  ===========================================  ========  ===============================================  ==============================================
 id     failing case                                 severity  fix                                              covered by
@@ -45,6 +47,38 @@ DR-7   The switch instant came at least 256         high      The partition stre
        new bank start, so element 127 kept the old            ``streaming``), and answers a ``REFRESH`` with   during a stream is dropped, and run ``errors``
        beam for about 213 ns, longer under                    ``BUSY`` until then. Tiles keep a copy per       that a ``REFRESH`` then gets ``BUSY``.
        backpressure.                                          bank.
+DR-8   The response buffer's registers load on      high      Only the new registers' cones and the changed    ECO sign-off, electrical and timing checks.
+       ``buffer_shift``, a function of                        status inputs of the read multiplexer are        The ECO's logic step stops on a new cell pin
+       ``rsp_valid`` and ``rsp_ready``. If the ECO            copied. The copy stops at the first net that     on a port net.
+       copied their complete input cone from the              the database holds with the same function and
+       patched netlist, new gates would hang on               support, found by simulating both netlists, and
+       the ``rsp_ready`` net between the pin and              a net ahead of a port buffer is never taken.
+       its port buffer. The port would fail the
+       electrical check as unbuffered, and its 375
+       ps input path would change.
+DR-9   The top's final database is saved after      high      The ECO starts from the routed database before   ECO sign-off, routing, placement and frozen
+       extraction and no longer holds the router's            extraction (or the final DEF with the LEFs),     checks.
+       patches, and fillers occupy every free                 which is also the start of the frozen
+       site. Rerouting only the changed nets from             comparison. Fillers are removed first and put
+       there fails on the unpatched nets, and once            back last.
+       the unchanged cells are locked the new
+       cells have nowhere to go.
+DR-10  The frozen comparison of the clock tree      low       The frozen table keeps ports, pins, pin order,   Own check clock-compare-eco1 in make signoff,
+       looks at clock cells, their places and                 outline, placement and clock tree, and excepts   on the clock reports of both tops (partition
+       their sinks, never at wires, and the router            only the new registers and the removed gates,    pins and the top's mean within 2 ps).
+       may move wires next to the trunk. It also              each with its reason. The clock report is run
+       reports the new flip-flops as added sinks              before and after the ECO and must show the
+       and the removed gates as removed cells.                partition pins' arrivals and the top's mean
+                                                              arrival unchanged within the tolerance that the
+                                                              specification sets.
+DR-11  The change left bit 28 undefined, so the     low       Bits 31:28 read as zero.                         Every STATUS word in all twelve bench runs of
+       testbench had nothing to check it against.                                                              the ECO compared in full with the model.
+DR-12  Slot 3 holds ``u = a`` and is refreshed and  low       No stale flag is added. The interface notes      Bench run strobe (seed 9), case with a
+       armed. A ``BEAM_WRITE`` then puts ``u = b``            state that each entry names the slot as it was   BEAM_WRITE to the refreshed slot and a
+       into slot 3, and a strobe sets                         at its refresh's start, and that software        SUBBAND_WRITE before the strobe, checked
+       ``active_entry`` to 3. A ``BEAM_READ`` of              reusing a slot must track this itself.           against the model.
+       slot 3 returns ``b``, but the array steers
+       with ``a``.
 =====  ===========================================  ========  ===============================================  ==============================================
 
 Checked and found sound: the refresh length at two to six lanes (about 1,048,

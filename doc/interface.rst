@@ -99,8 +99,28 @@ words are taken and dropped. The decoder has no time-out. A packet whose
 payload never comes holds the link until the words arrive or the block is
 reset.
 
-Status word: bit 0 ``armed``, bit 1 ``streaming``, bit 2 active bank, bits
-15:8 the number of dropped strobes (saturating at 255), other bits zero.
+Status word, the payload of ``STATUS``:
+
+=====  ===================  =====  =======  ===================================================
+bits   field                reset  release  meaning
+=====  ===================  =====  =======  ===================================================
+0      ``armed``            0      1.0      a streamed beam waits for the strobe
+1      ``streaming``        0      1.0      the partitions stream the shadow bank
+2      ``active_bank``      0      1.0      the top's copy of the active bank (0 is bank A)
+7:3    zero                 0      1.0
+15:8   ``dropped_strobes``  0      1.0      number of dropped strobes, saturating at 255
+19:16  ``active_entry``     0      1.1      beam entry of the codes in the active bank
+20     ``active_valid``     0      1.1      set at the first switch after reset, when the active
+                                            bank starts to hold a complete beam
+23:21  zero                 0      1.0
+27:24  ``pending_entry``    0      1.1      beam entry of the most recent ``REFRESH`` to start
+31:28  zero                 0      1.0
+=====  ===================  =====  =======  ===================================================
+
+Release 1.0 reads bits 27:16 as zero. The edges at which the entry fields
+change are given under *Refresh, streams and the switch*. Because reset clears
+no SRAM, the active bank may still hold codes from before a reset while
+``active_valid`` is low.
 
 Handshake and blocking. ``cmd_ready`` is high only while the decoder waits for
 a header or a payload word. After the last word of a packet it is low until the
@@ -120,15 +140,18 @@ the new word, because the spine keeps the order of its beats.
 Refresh, streams and the switch
 -------------------------------
 
-A ``REFRESH`` of beam entry ``b`` clears ``armed`` and sends ``u`` and ``v``
-of entry ``b`` to all partitions, which compute their 128 element words into
-their shadow banks with the subband table as it stands. The response follows
-when the last words are written. The top then sets ``streaming``. Every
-partition streams its shadow bank, and when none reports ``spo_busy`` any more
-the top clears ``streaming`` and sets ``armed``.
+A ``REFRESH`` of beam entry ``b`` whose response code is ``OK`` starts at the
+second edge after the one that takes its header. At that edge the sequencer
+clears ``armed`` and sends ``u`` and ``v`` of entry ``b`` to all partitions,
+which compute their 128 element words into their shadow banks with the subband
+table as it stands. The response follows when the last words are written. The
+top then sets ``streaming``. Every partition streams its shadow bank, and when
+none reports ``spo_busy`` any more the top clears ``streaming`` and sets
+``armed``.
 
 A strobe is taken by its input register at edge ``n``. If ``armed`` is set in
-cycle ``n + 1``, the strobe is forwarded: ``armed`` clears, the active bank
+cycle ``n + 1``, the strobe is forwarded. ``armed`` clears and the top's copy
+of the active bank (status bit 2) toggles at edge ``n + 1``. The active bank
 toggles in every partition at edge ``n + 3``, and ``rdo<i>_bank`` shows the new
 bank from then on (the figure ``strobe_cycles`` counts the edges ``n`` to
 ``n + 3``, that is 4). Otherwise the strobe is dropped and the dropped count
@@ -160,6 +183,38 @@ Where requests meet:
 - ``CAL_WRITE`` then ``CAL_READ`` of one element returns the new word.
 - ``CAL_WRITE``, ``CAL_READ``, table commands and ``STATUS`` are carried out
   while streams run. They use no code-store port.
+
+Beam entries (release 1.1). The status word tells software which beam entry
+the array applies and which entry is being prepared, which after a dropped
+strobe it could not otherwise know. The three fields change only as follows:
+
+- A ``REFRESH`` answered with a nonzero code does not start and changes neither
+  entry.
+- A ``REFRESH`` of entry ``b`` writes ``b`` into ``pending_entry`` at its start
+  edge, the edge at which it clears ``armed``, and never earlier. A strobe
+  forwarded while the earlier beam is armed thus still records that beam's
+  entry.
+- A forwarded strobe taken at edge ``n`` copies ``pending_entry`` into
+  ``active_entry`` and sets ``active_valid`` at edge ``n + 1``, together with
+  status bit 2. Where that edge is also a refresh start edge, ``active_entry``
+  takes the old ``pending_entry`` and ``pending_entry`` takes the new entry.
+- A dropped strobe changes none of the three fields.
+
+A ``STATUS`` word is formed from registers in one cycle and loaded into the
+response buffer at the edge that ends it, the second edge after the one that
+takes its header. A word whose header is taken at edge ``h`` therefore shows
+the switch of a strobe taken at edge ``n`` in bit 0, bit 2 and bits 20:16
+together if ``n <= h``, and in none of them if ``n > h``. The decoder blocks
+during a refresh, so after the ``OK`` response of a ``REFRESH`` every
+``STATUS`` shows that refresh's entry in bits 27:24 until the next refresh
+starts or the block is reset.
+
+Each entry is the number of a beam table slot, and the codes behind it were
+computed from the tables as they were at that refresh's start edge. A later
+``BEAM_WRITE`` to the slot, or any ``SUBBAND_WRITE``, changes the tables but
+not the codes in either bank, so a ``BEAM_READ`` of ``active_entry`` can return
+a beam that the array does not apply. Software that reuses slots must keep
+track of this itself.
 
 Readout ports
 -------------

@@ -17,12 +17,12 @@ registers, with their timing, are in the interface notes (``doc/interface.rst``)
 Levels
 ------
 
-======================  ==============  ===================  =======================  ======
-level                   module          instances            planned cells            SRAMs
-======================  ==============  ===================  =======================  ======
-top                     ``palila_ttd``  1                    10,000 of its own logic  0
-partition               ``ttd_partition``  ``u_part0`` to ``u_part7``  24,000 at four lanes  4
-======================  ==============  ===================  =======================  ======
+=========  =================  ==========================  =======================  ======
+level      module             instances                   planned cells            SRAMs
+=========  =================  ==========================  =======================  ======
+top        ``palila_ttd``     1                           10,000 of its own logic  0
+partition  ``ttd_partition``  ``u_part0`` to ``u_part7``  24,000 at four lanes     4
+=========  =================  ==========================  =======================  ======
 
 ``LANES`` (2 to 6) is the only sizing parameter of the partition. The plan
 expected about 24,000 cells at four lanes. The first synthesis gave 14,482 at
@@ -142,16 +142,16 @@ Calibration word, 128 bits per element, held in the two calibration macros
 (bits 63:0 in ``u_cal_lo``, bits 127:64 in ``u_cal_hi``, both at the element's
 address):
 
-===========  ===========================
-bits         field
-===========  ===========================
-15:0         ``x``
-31:16        ``y``
-47:32        ``offset``
-57:48        ``P[0]``
+===============  ===========================
+bits             field
+===============  ===========================
+15:0             ``x``
+31:16            ``y``
+47:32            ``offset``
+57:48            ``P[0]``
 48+10i+9:48+10i  ``P[i]``, i = 0 to 7
-127:118      ``P[7]``
-===========  ===========================
+127:118          ``P[7]``
+===============  ===========================
 
 Element word, 128 bits per element, in the code store at addresses
 ``{element, half}``. Half 0 holds bits 63:0 and half 1 bits 127:64.
@@ -389,3 +389,54 @@ west edge on M4. They have only a typical Liberty view, so sign-off derates them
 by 10%, and every figure that rests on them is an estimate. Our own
 behavioural models write the word (the kit's fakeram model ORs it in) and read
 the old word in a write cycle; with ``ce_in`` low ``rd_out`` holds.
+
+Change 1 (release 1.1): beam entries in the status word
+-------------------------------------------------------
+
+In release 1.0 the status word tells system software whether a beam is armed
+and which bank is active, but not which beam entries the banks hold. After a
+dropped strobe the controller cannot tell which beam the array applies.
+Release 1.1 adds ``active_entry``, ``active_valid`` and ``pending_entry`` to the
+status word. Their bits and rules are in the *Palila-TTD interface* notes,
+sections *Command packets* and *Refresh, streams and the switch*.
+
+Only the top changes. The strobe unit gains nine registers (two 4-bit entries
+and ``active_valid``), loaded from the sequencer's refresh start, the
+``REFRESH`` address and the forwarded strobe, and the command decoder's read
+multiplexer takes them on its status inputs. The partition and its views are
+unchanged.
+
+We make the change as an ECO of the released top rather than as a new build.
+
+- Sources. The RTL, testbench, model, vectors, constraints, layout scripts and
+  configurations of release 1.0 stay as they are, so make still rebuilds
+  release 1.0. The RTL, testbench, model and vector changes are patches in
+  ``eco/``, which make applies in name order to a copy of the sources under
+  the build folder (``make eco1-source``). The testbench, the four-state run
+  and synthesis then run on the copy with the same scripts, and the patched
+  netlist is the ECO's reference for equivalence.
+- Start. The ECO script edits release 1.0's routed top database before
+  extraction, because that database still holds the router's patches. Fillers
+  are removed first and put back last.
+- Cells. Only the new registers and the changed status inputs are copied from
+  the patched netlist. They are cut at nets that the database already holds
+  with the same function, found by simulating both netlists, and never joined
+  to a port net ahead of its port buffer. Gates left without loads are removed.
+  The new cells go next to their loads in the west region, and every other
+  cell is locked in place. Timing repair works only on the nets that the ECO
+  touched, and the router redoes only the nets whose pins changed.
+- Scan and clock. The new registers are scan flip-flops, appended to chain 0
+  after the top's other flip-flops, just ahead of the ``scan_out[0]`` port
+  buffer. They are clocked from the leaf buffer that already clocks the strobe
+  unit.
+- Untouched. The partitions, macros, die, pins, power grid, clock trunk and
+  north port-buffer rows are left as they are.
+
+The ECO is signed off at its own level, ``palila_ttd_eco1``, with the same
+limits as the top. Its frozen table compares ports, pins, pin order, outline,
+placement and the clock tree with the ECO's start database, and excepts only
+the new registers and the removed gates. The level has goals of its own for
+the cells added, removed and moved. The frozen comparison sees clock cells
+and sinks but not clock wires, so the clock report is run on the top before
+and after the ECO. The partition pins' arrivals and the top's mean arrival
+must agree within 2 ps.
