@@ -139,12 +139,21 @@ $(ECO1_FINAL)/top_routed.png: $(ECO1_FINAL)/palila_ttd.def $(TOP_PART_LEF) flow/
 	@test -s $@ || { tail -20 $(ECO1_FINAL)/picture.log; echo "eco1 layout: no picture drawn"; exit 1; }
 	@echo "eco1 layout: picture in $@"
 
+# The highlight of the new cells needs the viewer's own session, so this
+# picture runs the viewer offscreen rather than in batch.
+$(ECO1_FINAL)/eco1_west.png: $(ECO1_FINAL)/palila_ttd.def $(TOP_PART_LEF) flow/eco1/picture.tcl
+	@rm -f $@
+	@QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) -no_init -no_splash flow/eco1/picture.tcl \
+	  > $(ECO1_FINAL)/picture_west.log 2>&1 || { tail -20 $(ECO1_FINAL)/picture_west.log; exit 1; }
+	@test -s $@ || { tail -20 $(ECO1_FINAL)/picture_west.log; echo "eco1 layout: no picture of the west end"; exit 1; }
+	@echo "eco1 layout: picture in $@"
+
 # The patched netlist is made first, in a make of its own, since its rule
 # belongs to synthesis with other settings.
 .PHONY: gds-eco1 signoff-eco1
 gds-eco1:
 	@$(MAKE) --no-print-directory eco1-synth
-	@$(MAKE) --no-print-directory $(ECO1_FINAL)/palila_ttd.gds $(ECO1_FINAL)/top_routed.png
+	@$(MAKE) --no-print-directory $(ECO1_FINAL)/palila_ttd.gds $(ECO1_FINAL)/top_routed.png $(ECO1_FINAL)/eco1_west.png
 
 signoff-eco1: gds-eco1
 	signoff run signoff/palila_ttd_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
