@@ -15,6 +15,22 @@ palila_ttd,setup_slack_ns,0.005823
 palila_ttd,synth_cells,4657
 palila_ttd,timed_endpoints,7652
 palila_ttd,wire_length_um,198802
+palila_ttd_eco1,bench_power_from_ns,6089
+palila_ttd_eco1,bench_power_to_ns,12841
+palila_ttd_eco1,bench_refresh_cycles,373
+palila_ttd_eco1,bench_strobe_cycles,4
+palila_ttd_eco1,cell_area_um2,1291.77
+palila_ttd_eco1,core_area_um2,116960
+palila_ttd_eco1,die_area_um2,119230
+palila_ttd_eco1,excepted_endpoints,0
+palila_ttd_eco1,exceptions,2
+palila_ttd_eco1,hold_slack_ns,0.014751
+palila_ttd_eco1,period_ns,0.833334
+palila_ttd_eco1,power_mw,5.44855
+palila_ttd_eco1,setup_slack_ns,0.005387
+palila_ttd_eco1,synth_cells,4655
+palila_ttd_eco1,timed_endpoints,7688
+palila_ttd_eco1,wire_length_um,201804
 ttd_partition,bench_power_from_ns,6089
 ttd_partition,bench_power_to_ns,12841
 ttd_partition,bench_refresh_cycles,373
