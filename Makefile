@@ -23,9 +23,11 @@ help:
 # SIGN-OFF
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # Both levels from the sources to GDS, the sign-off command at each level, and
-# our own checks. Every step runs, and the target fails if any of them failed.
+# our own checks, then the same for the ECO's top. Every step runs, and the
+# target fails if any of them failed.
 SIGNOFF_STEPS := test test-lanes4 four-state signoff-partition signoff-top \
-                 check-floorplan-placed own-checks scan-shift own-checks-bad-input
+                 check-floorplan-placed own-checks scan-shift own-checks-bad-input \
+                 eco1-test eco1-four-state signoff-eco1 own-checks-eco1 scan-shift-eco1 own-checks-eco1-bad-input
 
 .PHONY: signoff
 signoff:

@@ -23,8 +23,12 @@ CHK_INSERTION_CORNERS  := SS
 CHK_SKEW_LIMIT_PS      := 100
 
 # INPUTS
-# $(call CHK_SPEF,design,corner) names the parasitics of a level. Sign-off
-# writes one file a corner; the flows' own extraction writes one for all.
+# $(call CHK_SPEF,design,corner,level) names the parasitics of a level. Sign-off
+# writes one file a corner; the flows' own extraction writes one for all. The
+# level is the design's folder under build/ and build/signoff/, which is the
+# design's own name unless given. CHK_TOP_LEVEL=palila_ttd_eco1 checks the
+# ECO's top in place of the released one.
+CHK_TOP_LEVEL ?= palila_ttd
 CHK_PART_LEF := $(BUILD)/ttd_partition/views/ttd_partition.lef
 CHK_PART_LIB := $(BUILD)/ttd_partition/views/ttd_partition_SS.lib
 CHK_KIT_LEFS := $(CHK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -40,12 +44,12 @@ CHK_PART_DEF     ?= $(BUILD)/ttd_partition/place/5_dpl.def
 CHK_PROPAGATED   := 0
 CHK_TIMING_INPUTS := chk-placed-levels
 else
-CHK_TOP_NETLIST  ?= $(BUILD)/palila_ttd/final/palila_ttd.v
+CHK_TOP_NETLIST  ?= $(BUILD)/$(CHK_TOP_LEVEL)/final/palila_ttd.v
 CHK_PART_NETLIST ?= $(BUILD)/ttd_partition/final/ttd_partition.v
-CHK_SPEF_signoff  = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-CHK_SPEF_flow     = $(BUILD)/$(1)/final/$(1).spef
-CHK_SPEF         ?= $(call CHK_SPEF_$(CHK_PARASITICS),$(1),$(2))
-CHK_TOP_DEF      ?= $(BUILD)/palila_ttd/final/palila_ttd.def
+CHK_SPEF_signoff  = $(BUILD)/signoff/$(or $(3),$(1))/parasitics/$(2).spef
+CHK_SPEF_flow     = $(BUILD)/$(or $(3),$(1))/final/$(1).spef
+CHK_SPEF         ?= $(call CHK_SPEF_$(CHK_PARASITICS),$(1),$(2),$(3))
+CHK_TOP_DEF      ?= $(BUILD)/$(CHK_TOP_LEVEL)/final/palila_ttd.def
 CHK_PART_DEF     ?= $(BUILD)/ttd_partition/final/ttd_partition.def
 CHK_PROPAGATED   := 1
 CHK_TIMING_INPUTS :=
@@ -108,7 +112,7 @@ define chk_sessions
 	  rm -f $$report; echo "$(5) $$corner $$mode"; \
 	  env CHK_CORNER=$$corner CHK_MODE=$$mode CHK_SDC=constraints/palila_ttd_$$mode.sdc \
 	    CHK_TOP_NETLIST=$(CHK_TOP_NETLIST) CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
-	    CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,$$corner) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,$$corner) \
+	    CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,$$corner,$(CHK_TOP_LEVEL)) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,$$corner) \
 	    CHK_REPORT=$$report $(6) $(call CHK_STA,$(2)) $(1) > $$log 2>&1 || status=1; \
 	  if ! tail -n 1 $$report 2>/dev/null | grep -q "^$(5) $$corner $$mode: "; then \
 	    { grep -E '^Error' $$log | tail -n 3; echo "$(5) $$corner $$mode: could not run, see $$log"; } | tee -a $$report; \
@@ -140,7 +144,7 @@ flat-timing-bad-input: $(CHK_TIMING_INPUTS)
 	@grep -q -- '-period 300 ' $(CHK_BAD)/fast_func.sdc || { echo "flat timing: no clock period to cut"; exit 1; }
 	@env CHK_CORNER=SS CHK_MODE=func CHK_SDC=$(CHK_BAD)/fast_func.sdc CHK_PROPAGATED=$(CHK_PROPAGATED) \
 	  CHK_TOP_NETLIST=$(CHK_TOP_NETLIST) CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
-	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS) \
+	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS,$(CHK_TOP_LEVEL)) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS) \
 	  CHK_REPORT=$(CHK_BAD)/flat_fast.txt $(call CHK_STA,$(CHK_FLAT_THREADS)) scripts/flat_timing.tcl \
 	  > $(CHK_BAD)/flat_fast.log 2>&1; status=$$?; \
 	grep '^FAIL  setup whole design' $(CHK_BAD)/flat_fast.txt \
@@ -148,7 +152,7 @@ flat-timing-bad-input: $(CHK_TIMING_INPUTS)
 	[ $$status -ne 0 ] || { echo "flat timing failed a 300 ps clock but exited 0"; exit 1; }
 	@env CHK_CORNER=SS CHK_MODE=func CHK_SDC=constraints/palila_ttd_func.sdc CHK_PROPAGATED=$(CHK_PROPAGATED) \
 	  CHK_TOP_NETLIST=$(CHK_TOP_NETLIST) CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
-	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS) CHK_PART_SPEF=$(CHK_BAD)/missing.spef \
+	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS,$(CHK_TOP_LEVEL)) CHK_PART_SPEF=$(CHK_BAD)/missing.spef \
 	  CHK_REPORT=$(CHK_BAD)/flat_missing.txt $(call CHK_STA,$(CHK_FLAT_THREADS)) scripts/flat_timing.tcl \
 	  > $(CHK_BAD)/flat_missing.log 2>&1; status=$$?; \
 	grep 'missing input' $(CHK_BAD)/flat_missing.log \
@@ -164,7 +168,7 @@ clock-report-bad-input: $(CHK_TIMING_INPUTS)
 	echo 'set_max_transition 5 -clock_path [get_clocks clk]' >> $(CHK_BAD)/slew_func.sdc
 	@env CHK_CORNER=SS CHK_MODE=func CHK_SDC=$(CHK_BAD)/slew_func.sdc CHK_PROPAGATED=1 \
 	  CHK_TOP_NETLIST=$(CHK_TOP_NETLIST) CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
-	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS) \
+	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS,$(CHK_TOP_LEVEL)) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS) \
 	  CHK_INSERTION_LIMIT_PS=$(CHK_INSERTION_LIMIT_PS) CHK_SKEW_LIMIT_PS=$(CHK_SKEW_LIMIT_PS) \
 	  CHK_INSERTION_CORNERS='$(CHK_INSERTION_CORNERS)' CHK_SDC_FILES=$(CHK_BAD)/slew_func.sdc \
 	  CHK_REPORT=$(CHK_BAD)/clock_slew.txt $(call CHK_STA,$(CHK_THREADS)) scripts/clock_report.tcl \
@@ -175,7 +179,7 @@ clock-report-bad-input: $(CHK_TIMING_INPUTS)
 	[ $$status -ne 0 ] || { echo "clock report failed a 5 ps limit but exited 0"; exit 1; }
 	@env CHK_CORNER=SS CHK_MODE=func CHK_SDC=constraints/palila_ttd_func.sdc CHK_PROPAGATED=1 \
 	  CHK_TOP_NETLIST=$(CHK_BAD)/missing.v CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
-	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS) \
+	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS,$(CHK_TOP_LEVEL)) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS) \
 	  CHK_INSERTION_LIMIT_PS=$(CHK_INSERTION_LIMIT_PS) CHK_SKEW_LIMIT_PS=$(CHK_SKEW_LIMIT_PS) \
 	  CHK_INSERTION_CORNERS='$(CHK_INSERTION_CORNERS)' CHK_SDC_FILES='$(CHK_SDC_FILES)' \
 	  CHK_REPORT=$(CHK_BAD)/clock_missing.txt $(call CHK_STA,$(CHK_THREADS)) scripts/clock_report.tcl \
@@ -257,3 +261,53 @@ bench-figures-bad-input:
 	cat $(CHK_BAD)/bare_bench.log; \
 	[ $$status -eq 2 ] || { echo "bench_figures passed a log without figures (exit $$status)"; exit 1; }
 	@echo "bench_figures fails on both bad inputs"
+
+# CLOCK COMPARE
+# The ECO's clock report against the release's, both at SS in func and from
+# the same run. Partition clock pins and the top's mean arrival may move by
+# at most 2 ps, since the sign-off command's frozen check compares the clock
+# cells and sinks but not their wires.
+CHK_CLOCK_MOVE_LIMIT_PS := 2
+CHK_CLOCK_RELEASE ?= $(BUILD)/checks/clock_report/SS_func.txt
+CHK_CLOCK_COMPARE = $(CHK_PYTHON) scripts/clock_compare.py --release $(1) --eco $(2) \
+  --limit-ps $(CHK_CLOCK_MOVE_LIMIT_PS) --report $(3)
+
+.PHONY: clock-compare clock-compare-bad-input
+
+clock-compare:
+	@mkdir -p $(CHK_DIR)
+	@$(call CHK_CLOCK_COMPARE,$(CHK_CLOCK_RELEASE),$(CHK_DIR)/clock_report/SS_func.txt,$(CHK_DIR)/clock_compare.txt)
+
+# The comparison must fail where u_part3's clock pin is 3 ps later, and on a
+# report without the top's row.
+clock-compare-bad-input:
+	@mkdir -p $(CHK_BAD)
+	awk '$$1 == "u_part3" && NF == 6 { $$3 = sprintf("%.1f", $$3 + 3) } { print }' \
+	  $(CHK_DIR)/clock_report/SS_func.txt > $(CHK_BAD)/late_pin.txt
+	@cmp -s $(CHK_DIR)/clock_report/SS_func.txt $(CHK_BAD)/late_pin.txt \
+	  && { echo "clock compare: no row of u_part3 to move"; exit 1; } || true
+	@$(call CHK_CLOCK_COMPARE,$(CHK_CLOCK_RELEASE),$(CHK_BAD)/late_pin.txt,$(CHK_BAD)/late_pin_compare.txt) \
+	  > $(CHK_BAD)/late_pin_compare.log 2>&1; status=$$?; \
+	grep '^u_part3/clk pin' $(CHK_BAD)/late_pin_compare.log; \
+	[ $$status -eq 1 ] || { echo "clock_compare passed a clock pin 3 ps late (exit $$status)"; exit 1; }
+	grep -v '^top ' $(CHK_DIR)/clock_report/SS_func.txt > $(CHK_BAD)/no_top_row.txt
+	@$(call CHK_CLOCK_COMPARE,$(CHK_CLOCK_RELEASE),$(CHK_BAD)/no_top_row.txt,$(CHK_BAD)/no_top_row_compare.txt) \
+	  > $(CHK_BAD)/no_top_row_compare.log 2>&1; status=$$?; \
+	cat $(CHK_BAD)/no_top_row_compare.log; \
+	[ $$status -eq 2 ] || { echo "clock_compare passed a report without the top's row (exit $$status)"; exit 1; }
+	@echo "clock_compare fails on both bad inputs"
+
+# ECO 1
+# The released top's checks run again on the ECO's top, with the unchanged
+# partition, and the ECO's clock arrivals are compared with the release's.
+CHK_ECO1_DIR    := $(BUILD)/checks/eco1
+CHK_ECO1_CHECKS := flat-timing clock-report slvt-share check-top-floorplan clock-compare
+CHK_ECO1        := CHK_STAGE=final CHK_TOP_LEVEL=palila_ttd_eco1 CHK_DIR=$(CHK_ECO1_DIR) CHK_CHECKS='$(CHK_ECO1_CHECKS)'
+
+.PHONY: own-checks-eco1 own-checks-eco1-bad-input
+
+own-checks-eco1:
+	@$(MAKE) --no-print-directory own-checks $(CHK_ECO1)
+
+own-checks-eco1-bad-input:
+	@$(MAKE) --no-print-directory own-checks-bad-input $(CHK_ECO1)

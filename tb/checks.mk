@@ -8,8 +8,9 @@ SCAN_CHAINS := 8
 SCAN_MODELS := macros/fakeram7_128x64.sv macros/fakeram_256x64.sv macros/ICGx1_ASAP7_75t_R.sv
 SCAN_PARTITION_NETLIST ?= $(BUILD)/ttd_partition/final/ttd_partition.v
 SCAN_TOP_NETLIST ?= $(BUILD)/palila_ttd/final/palila_ttd.v
+SCAN_ECO1_TOP_NETLIST ?= $(BUILD)/palila_ttd_eco1/final/palila_ttd.v
 
-.PHONY: scan-shift scan-shift-partition scan-shift-top four-state
+.PHONY: scan-shift scan-shift-partition scan-shift-top scan-shift-eco1 four-state
 
 scan-shift: scan-shift-partition scan-shift-top
 
@@ -30,6 +31,11 @@ scan-shift-partition:
 
 scan-shift-top:
 	$(call scan_shift,top,palila_ttd,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST))
+
+# The ECO's top with the unchanged partition. Chain lengths are traced from
+# the netlist, so the ECO's new flops at the end of chain 0 are counted.
+scan-shift-eco1:
+	$(call scan_shift,top_eco1,palila_ttd,$(SCAN_ECO1_TOP_NETLIST) $(SCAN_PARTITION_NETLIST))
 
 # FOUR-STATE RUN
 # The RTL from an unknown start, with one-cycle resets. No control output may
