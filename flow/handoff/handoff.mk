@@ -16,6 +16,12 @@ HANDOFF_PART_FINAL := $(BUILD)/ttd_partition/final
 HANDOFF_PART_VIEWS := $(BUILD)/ttd_partition/views
 HANDOFF_TOP_FINAL  := $(BUILD)/palila_ttd/final
 
+# RELEASE 1.1
+# The top after ECO 1, beside release 1.0's, with the same partition.
+HANDOFF_ECO1       := $(HANDOFF)/palila_ttd_1.1
+HANDOFF_ECO1_FINAL := $(BUILD)/palila_ttd_eco1/final
+HANDOFF_DEF_LEFS   := $(TOP_LEFS)
+
 # A comment on the first line of a built LEF or Liberty view gives way to
 # ours, so that a committed copy says what made it and equals the hand-off
 # copy byte for byte.
@@ -37,32 +43,44 @@ HANDOFF_PART_VIEW_FILES := ttd_partition.lef $(foreach corner,$(HANDOFF_CORNERS)
 # one SPEF a level serves every corner. The hand-off takes the parasitics
 # that flat timing read, and fails should the corners ever differ.
 HANDOFF_SPEF_TARGET_signoff = signoff-$(1)
-HANDOFF_SPEF_TARGET_flow    = $(if $(filter partition,$(1)),route-partition,top-final)
+HANDOFF_SPEF_TARGET_flow    = $(if $(filter partition,$(1)),route-partition,$(if $(filter eco1,$(1)),gds-eco1,top-final))
 HANDOFF_SPEF_TARGET         = $(HANDOFF_SPEF_TARGET_$(CHK_PARASITICS))
 
-# $(1): design
+# $(1): design, $(2): hand-off folder, $(3): level, if not the design's name
 define handoff_parasitics
 	@for corner in $(HANDOFF_CORNERS); do \
-	  cmp -s $(call CHK_SPEF,$(1),SS) $(call CHK_SPEF,$(1),$$corner) \
-	    || { echo "handoff: $(1) parasitics differ at $$corner, hand off one SPEF a corner"; exit 1; }; \
+	  cmp -s $(call CHK_SPEF,$(1),SS,$(3)) $(call CHK_SPEF,$(1),$$corner,$(3)) \
+	    || { echo "handoff: $(2) parasitics differ at $$corner, hand off one SPEF a corner"; exit 1; }; \
 	done
-	cp $(call CHK_SPEF,$(1),SS) $(HANDOFF)/$(1)/$(1).spef
+	cp $(call CHK_SPEF,$(1),SS,$(3)) $(HANDOFF)/$(2)/$(1).spef
 
 endef
 
 # NETLISTS
-# One session a level, from its final database. The top's session also
-# writes the top's abstract.
-# $(1): design, $(2): database, $(3): 1 to write the abstract
+# One session a level, from its final database, or from its final DEF where
+# it has no database of its own. The top's session also writes the top's
+# abstract.
+# $(1): design, $(2): database or DEF, $(3): 1 to write the abstract,
+# $(4): work folder, $(5): hand-off folder that takes the netlists, if any
 define handoff_netlists
-	@echo "handoff: netlists of $(1)"
-	@env HANDOFF_DESIGN=$(1) HANDOFF_ODB=$(2) HANDOFF_FOLDER=$(HANDOFF_WORK)/$(1) HANDOFF_ABSTRACT=$(3) \
-	  $(PNR) flow/handoff/level_views.tcl > $(HANDOFF_WORK)/$(1).log 2>&1; \
-	grep -q '^views of $(1) written' $(HANDOFF_WORK)/$(1).log \
-	  || { tail -n 20 $(HANDOFF_WORK)/$(1).log; echo "handoff: the $(1) session did not finish"; exit 1; }
-	mv $(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1)_physical.v $(HANDOFF)/$(1)/
+	@echo "handoff: $(if $(5),netlists,abstract) of $(4)"
+	@env HANDOFF_DESIGN=$(1) $(if $(filter %.def,$(2)),HANDOFF_DEF=$(2) HANDOFF_LEFS='$(HANDOFF_DEF_LEFS)',HANDOFF_ODB=$(2)) \
+	  HANDOFF_FOLDER=$(HANDOFF_WORK)/$(4) HANDOFF_ABSTRACT=$(3) \
+	  $(PNR) flow/handoff/level_views.tcl > $(HANDOFF_WORK)/$(4).log 2>&1; \
+	grep -q '^views of $(1) written' $(HANDOFF_WORK)/$(4).log \
+	  || { tail -n 20 $(HANDOFF_WORK)/$(4).log; echo "handoff: the $(4) session did not finish"; exit 1; }
+	$(if $(5),mv $(HANDOFF_WORK)/$(4)/$(1).v $(HANDOFF_WORK)/$(4)/$(1)_physical.v $(HANDOFF)/$(5)/)
 
 endef
+
+# ABSTRACT OF RELEASE 1.1
+# The ECO must leave the top's abstract as it was, so that chip integration
+# keeps release 1.0's LEF. Both abstracts are written from the final DEFs,
+# because an abstract written from the database lists the supply pins last,
+# and one written from a DEF lists them first.
+# $(1): release 1.0's abstract, $(2): release 1.1's
+HANDOFF_SAME_ABSTRACT = cmp $(1) $(2) \
+  || { diff $(1) $(2) | head -n 20; echo "handoff: the abstract of release 1.1 differs from release 1.0's"; false; }
 
 # FLAT TIMING
 # The tables are drawn from the flat check's session reports, which must be
@@ -78,7 +96,9 @@ HANDOFF_INPUTS := $(HANDOFF_PART_FINAL)/ttd_partition.gds $(HANDOFF_PART_FINAL)/
   $(HANDOFF_TOP_FINAL)/palila_ttd.gds $(HANDOFF_TOP_FINAL)/11_final.odb \
   $(foreach corner,$(HANDOFF_CORNERS),$(call CHK_SPEF,palila_ttd,$(corner)) $(call CHK_SPEF,ttd_partition,$(corner))) \
   $(foreach session,$(HANDOFF_FLAT_SESSIONS),$(CHK_DIR)/flat_timing/$(session).txt) \
-  $(foreach mode,$(CHK_MODES),constraints/ttd_partition_$(mode).sdc constraints/palila_ttd_$(mode).sdc)
+  $(foreach mode,$(CHK_MODES),constraints/ttd_partition_$(mode).sdc constraints/palila_ttd_$(mode).sdc) \
+  $(HANDOFF_TOP_FINAL)/palila_ttd.def $(HANDOFF_ECO1_FINAL)/palila_ttd.def $(HANDOFF_ECO1_FINAL)/palila_ttd.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call CHK_SPEF,palila_ttd,$(corner),palila_ttd_eco1))
 
 # MANIFEST
 # Every file of the hand-off and the make target that built it.
@@ -95,13 +115,18 @@ HANDOFF_ENTRIES := \
   palila_ttd/palila_ttd.spef:$(call HANDOFF_SPEF_TARGET,top) \
   $(foreach mode,$(CHK_MODES),ttd_partition/ttd_partition_$(mode).sdc:handoff-views palila_ttd/palila_ttd_$(mode).sdc:handoff-views) \
   $(foreach session,$(HANDOFF_FLAT_SESSIONS),timing/flat_$(session).txt:flat-timing) \
-  timing/flat_slack.txt:handoff-views
+  timing/flat_slack.txt:handoff-views \
+  palila_ttd_1.1/palila_ttd.gds:gds-eco1 \
+  palila_ttd_1.1/palila_ttd.v:handoff-views \
+  palila_ttd_1.1/palila_ttd_physical.v:handoff-views \
+  palila_ttd_1.1/palila_ttd.spef:$(call HANDOFF_SPEF_TARGET,eco1) \
+  $(foreach mode,$(CHK_MODES),palila_ttd_1.1/palila_ttd_$(mode).sdc:handoff-views)
 
-.PHONY: handoff handoff-views handoff-partition-views handoff-commit-views
+.PHONY: handoff handoff-views handoff-partition-views handoff-commit-views handoff-abstract-bad-input
 
 # A flat run with misses is handed off with its verdict. A session that could
 # not run stops handoff-views, which finds no verdict line in its report.
-handoff: gds-partition views-partition gds-top
+handoff: gds-partition views-partition gds-top gds-eco1
 	@$(MAKE) --no-print-directory flat-timing || echo "handoff: flat timing has misses, see its tables"
 	@$(MAKE) --no-print-directory handoff-views
 
@@ -110,17 +135,24 @@ handoff-views:
 	  test -s $$input || { echo "handoff: missing or empty $$input"; status=1; }; \
 	done; exit $$status
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	@mkdir -p $(HANDOFF_PART) $(HANDOFF_TOP) $(HANDOFF_TIMING) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_PART) $(HANDOFF_TOP) $(HANDOFF_TIMING) $(HANDOFF_ECO1) $(HANDOFF_WORK)
 	@$(MAKE) --no-print-directory handoff-partition-views
 	cp $(HANDOFF_PART_FINAL)/ttd_partition.gds $(HANDOFF_PART)/
 	cp $(HANDOFF_TOP_FINAL)/palila_ttd.gds $(HANDOFF_TOP)/
-	$(call handoff_netlists,ttd_partition,$(HANDOFF_PART_FINAL)/11_final.odb,0)
-	$(call handoff_netlists,palila_ttd,$(HANDOFF_TOP_FINAL)/11_final.odb,1)
+	$(call handoff_netlists,ttd_partition,$(HANDOFF_PART_FINAL)/11_final.odb,0,ttd_partition,ttd_partition)
+	$(call handoff_netlists,palila_ttd,$(HANDOFF_TOP_FINAL)/11_final.odb,1,palila_ttd,palila_ttd)
 	$(call handoff_with_note,$(HANDOFF_TOP_LEF),$(HANDOFF_WORK)/palila_ttd/palila_ttd.lef,$(HANDOFF_TOP)/palila_ttd.lef)
-	$(call handoff_parasitics,ttd_partition)
-	$(call handoff_parasitics,palila_ttd)
+	$(call handoff_parasitics,ttd_partition,ttd_partition)
+	$(call handoff_parasitics,palila_ttd,palila_ttd)
 	cp $(foreach mode,$(CHK_MODES),constraints/ttd_partition_$(mode).sdc) $(HANDOFF_PART)/
 	cp $(foreach mode,$(CHK_MODES),constraints/palila_ttd_$(mode).sdc) $(HANDOFF_TOP)/
+	cp $(HANDOFF_ECO1_FINAL)/palila_ttd.gds $(HANDOFF_ECO1)/
+	$(call handoff_netlists,palila_ttd,$(HANDOFF_ECO1_FINAL)/palila_ttd.def,1,palila_ttd_1.1,palila_ttd_1.1)
+	$(call handoff_netlists,palila_ttd,$(HANDOFF_TOP_FINAL)/palila_ttd.def,1,palila_ttd_1.0_def,)
+	@$(call HANDOFF_SAME_ABSTRACT,$(HANDOFF_WORK)/palila_ttd_1.0_def/palila_ttd.lef,$(HANDOFF_WORK)/palila_ttd_1.1/palila_ttd.lef)
+	@echo "handoff: release 1.1 keeps release 1.0's abstract"
+	$(call handoff_parasitics,palila_ttd,palila_ttd_1.1,palila_ttd_eco1)
+	cp $(foreach mode,$(CHK_MODES),constraints/palila_ttd_$(mode).sdc) $(HANDOFF_ECO1)/
 	@$(HANDOFF_PYTHON) flow/handoff/flat_tables.py \
 	  $(foreach session,$(HANDOFF_FLAT_SESSIONS),--session $(subst _, ,$(session)) $(CHK_DIR)/flat_timing/$(session).txt) \
 	  --inputs $(HANDOFF_FLAT_INPUTS) --output $(HANDOFF_TIMING)/flat_slack.txt > $(HANDOFF_WORK)/flat_slack.log \
@@ -131,6 +163,17 @@ handoff-views:
 	@tail -n $(words $(HANDOFF_FLAT_SESSIONS)) $(HANDOFF_TIMING)/flat_slack.txt
 	@$(HANDOFF_PYTHON) flow/handoff/manifest.py --folder $(HANDOFF) --output $(HANDOFF)/MANIFEST.txt \
 	  $(foreach entry,$(HANDOFF_ENTRIES),--entry $(subst :, ,$(entry)))
+
+# The comparison of abstracts must fail where one pin of release 1.1's top
+# has moved by 0.1 um. The abstracts are those of the last handoff-views.
+handoff-abstract-bad-input:
+	@mkdir -p $(HANDOFF_WORK)/bad_input
+	awk '/^  PIN clk$$/ { pin = 1 } \
+	  pin && $$1 == "RECT" { $$0 = sprintf("        RECT  %g %s %g %s ;", $$2 + 0.1, $$3, $$4 + 0.1, $$5); pin = 0 } \
+	  { print }' $(HANDOFF_WORK)/palila_ttd_1.1/palila_ttd.lef > $(HANDOFF_WORK)/bad_input/moved_clk.lef
+	@if $(call HANDOFF_SAME_ABSTRACT,$(HANDOFF_WORK)/palila_ttd_1.0_def/palila_ttd.lef,$(HANDOFF_WORK)/bad_input/moved_clk.lef); then \
+	  echo "handoff: the comparison passed a moved clk pin"; exit 1; fi
+	@echo "handoff: the comparison of abstracts fails on a moved pin"
 
 # The partition's abstract and timing views, which chip integration reads
 # first, with our first line.

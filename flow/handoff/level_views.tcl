@@ -3,10 +3,21 @@ set folder $::env(HANDOFF_FOLDER)
 file mkdir $folder
 
 # DATABASE
-read_db $::env(HANDOFF_ODB)
+# A level that has no final database of its own, such as an ECO's top, is
+# read from its final DEF with the LEFs that it was placed with.
+if {[info exists ::env(HANDOFF_DEF)]} {
+    set source $::env(HANDOFF_DEF)
+    foreach lef $::env(HANDOFF_LEFS) {
+        read_lef $lef
+    }
+    read_def $source
+} else {
+    set source $::env(HANDOFF_ODB)
+    read_db $source
+}
 set block [ord::get_db_block]
 if {[$block getName] ne $design} {
-    error "$::env(HANDOFF_ODB) holds [$block getName], not $design"
+    error "$source holds [$block getName], not $design"
 }
 
 # PHYSICAL CELLS
