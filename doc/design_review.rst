@@ -63,9 +63,9 @@ DR-9   The top's final database is saved after      high      The ECO starts fro
        there fails on the unpatched nets, and once            back last.
        the unchanged cells are locked the new
        cells have nowhere to go.
-DR-10  The frozen comparison of the clock tree      low       The frozen table keeps ports, pins, pin order,   Own check clock-compare-eco1 in make signoff,
-       looks at clock cells, their places and                 outline, placement and clock tree, and excepts   on the clock reports of both tops (partition
-       their sinks, never at wires, and the router            only the new registers and the removed gates,    pins and the top's mean within 2 ps).
+DR-10  The frozen comparison of the clock tree      low       The frozen table keeps ports, pins, pin order,   The clock compare in make signoff (own-checks-
+       looks at clock cells, their places and                 outline, placement and clock tree, and excepts   eco1), on the clock reports of both tops at
+       their sinks, never at wires, and the router            only the new registers and the removed gates,    SS.
        may move wires next to the trunk. It also              each with its reason. The clock report is run
        reports the new flip-flops as added sinks              before and after the ECO and must show the
        and the removed gates as removed cells.                partition pins' arrivals and the top's mean
