@@ -6,8 +6,8 @@ set rules $::platform/rcx_patterns.rules
 
 # TOUCHED NETS
 # Their old wires go and they are routed again, so that the repair below
-# reads extracted wires everywhere. Estimates from global routes read 15 to
-# 25 ps slower than extraction on nets that the ECO never touched.
+# reads extracted wires everywhere. Estimates from global routes read up to
+# 33 ps slower than extraction on nets that the ECO never touched.
 set touched [read_net_list $::eco_dir/2_logic.nets]
 global_route -start_incremental
 destroy_wires $touched
