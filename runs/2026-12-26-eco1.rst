@@ -5,8 +5,9 @@ Release 1.1 adds the beam entry fields to the status word as an ECO of
 release 1.0's routed top. The patched RTL synthesizes to 4,663 cells (1,373
 registers) against release 1.0's 4,657 (1,364). The ECO's layout steps in
 ``flow/eco1`` start from ``route/10_eco.odb`` of the top, the last database
-before extraction. All figures here are from the ECO's runs in the working
-build of a215551 and 9bb0d6d, whose sources the release run rebuilt unchanged
+before extraction. The figures here are from the ECO's runs in the working
+build: the first on scripts that were never committed, the others on the
+sources of a215551 and 9bb0d6d, which the release run rebuilt unchanged
 (record *Release 1.1*).
 
 What the patch script found

@@ -22,6 +22,8 @@ top, north rows, balanced trunk      2c5c31c    GDS, sign-off   +5.8      0     
 closing round, flat timing           2c5c31c    flat timing     +9.6      0          +10.5           n/a       n/a        159,513 cells
 release 1.0, partition               45bb1b9    GDS, release    +24.0     0          +10.5           0         0          54.0%, 21,184 cells
 release 1.0, top                     45bb1b9    GDS, release    +5.8      0          +14.9           0         0          die 923.8 x 129.1 um
+ECO 1, cut points by value alone     none       ECO, sign-off   +6.8      0          +14.8           0         0          equiv failed
+ECO 1, value and support             9bb0d6d    ECO, sign-off   +5.4      0          +14.8           0         0          144 added, 79 removed
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -35,3 +37,4 @@ Records:
 - Both levels rebuilt from a clean checkout, and sign-off
 - Closure of the first full pass
 - Release 1.0
+- ECO 1 on the released top
