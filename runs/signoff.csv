@@ -26,7 +26,7 @@ palila_ttd_eco1,excepted_endpoints,0
 palila_ttd_eco1,exceptions,2
 palila_ttd_eco1,hold_slack_ns,0.014751
 palila_ttd_eco1,period_ns,0.833334
-palila_ttd_eco1,power_mw,5.44855
+palila_ttd_eco1,power_mw,208.768
 palila_ttd_eco1,setup_slack_ns,0.005387
 palila_ttd_eco1,synth_cells,4655
 palila_ttd_eco1,timed_endpoints,7688
