@@ -234,7 +234,8 @@ the port.
   171 of its own. The whole chains hold 4,754 to 4,763 (release run).
 - ASAP7 scan flip-flops have only ``QN``, so a chain inverts at every stage.
   Our scan-shift run reports for each chain whether it inverts end to end
-  (chains 1, 3, 5 and 7 do).
+  (chains 1, 3, 5 and 7 do in release 1.0, and chain 0 as well in release
+  1.1).
 - The SRAMs are not written while ``scan_en`` is high.
 
 SRAM models
@@ -295,3 +296,39 @@ extraction, which flat timing reads, and fails if its corner files ever
 differ. The partition's abstract and its three timing views are also
 committed in ``views/`` by ``make handoff-commit-views``, each with a first
 line that says it is generated.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the status word only: bits 19:16, 20 and 27:24 carry
+``active_entry``, ``active_valid`` and ``pending_entry`` (Palila-TTD
+interface notes, *Command packets* and *Refresh, streams and the switch*).
+No port, pin, outline, supply or partition changes, and the top's abstract
+of release 1.1 equals release 1.0's byte for byte, which ``make handoff``
+checks. Chip integration keeps release 1.0's LEF and the partition's views,
+and takes the top's GDS, netlists and SPEF of release 1.1. The constraints
+are unchanged. Software that reads the status word sees the new fields as
+zero after reset and must treat bits 31:28, 23:21 and 7:3 as zero.
+
+The change was made as an ECO on release 1.0's routed top, so the
+placement of every cell of release 1.0 and the clock tree are as before.
+Nine registers join scan chain 0 at its end, just ahead of the
+``scan_out[0]`` port buffer, so chain 0 is nine flops longer (4,763 flops
+in all) and, since every ASAP7 scan flop gives its data inverted, its
+polarity from ``scan_in[0]`` to ``scan_out[0]`` is the opposite of release
+1.0's. The other chains are unchanged.
+
+The figures of release 1.1 are those of the release run of ae5090c (run
+record *Release 1.1*). Partition clock pins moved by 0.1 ps at most, the
+top's mean arrival by 0.3 ps, and flat timing at the eight placements gave
+setup +9.8 ps at SS and hold +10.5 ps at FF.
+
+==============================================  ===============================================
+file                                            contents
+==============================================  ===============================================
+``palila_ttd_1.1/palila_ttd.gds``               top layout of release 1.1, partition merged in
+``palila_ttd_1.1/palila_ttd.v``                 final netlist without fill, tap and decap cells
+``palila_ttd_1.1/palila_ttd_physical.v``        final netlist with them and the supply pins
+``palila_ttd_1.1/palila_ttd.spef``              parasitics, one file for all corners
+``palila_ttd_1.1/palila_ttd_func.sdc``          constraints in func (also shift), unchanged
+==============================================  ===============================================

@@ -24,6 +24,7 @@ release 1.0, partition               45bb1b9    GDS, release    +24.0     0     
 release 1.0, top                     45bb1b9    GDS, release    +5.8      0          +14.9           0         0          die 923.8 x 129.1 um
 ECO 1, cut points by value alone     none       ECO, sign-off   +6.8      0          +14.8           0         0          equiv failed
 ECO 1, value and support             9bb0d6d    ECO, sign-off   +5.4      0          +14.8           0         0          144 added, 79 removed
+release 1.1, ECO's top               ae5090c    ECO, release    +5.4      0          +14.8           0         0          die 923.8 x 129.1 um
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -38,3 +39,4 @@ Records:
 - Closure of the first full pass
 - Release 1.0
 - ECO 1 on the released top
+- Release 1.1

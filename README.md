@@ -15,6 +15,37 @@ partition (`ttd_partition`, 128 elements, six lanes) plus the top logic of
 
 ![Routed top level](doc/images/top_routed.png)
 
+Release 1.1 is commit ae5090c. It adds the beam entry fields to the status
+word (`active_entry`, `active_valid`, `pending_entry`), made as an ECO of
+release 1.0's routed top: the partition, the ports, the pins, the outline,
+the power grid, the clock trunk and the placement of every cell of release
+1.0 are unchanged, and the top's abstract equals release 1.0's byte for
+byte. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it
+rebuilt release 1.0 and then the ECO. It gave **SIGNOFF PASS** for
+`ttd_partition` and `palila_ttd`, and `palila_ttd_eco1` passed every check
+but the record of its power, which had been recorded from a working build
+that left the partitions' power out. With that figure renewed (fbc05f5), the
+ECO's sign-off ran again with the release bars on the same build, and its
+verdict is in the record *Release 1.1*. The ECO's own figures are in the
+record *ECO 1 on the released top*.
+
+| target | specification | measured, ECO's top (release run of ae5090c) | from |
+|---|---|---|---|
+| clock | 1.2 GHz (833.3 ps), setup at SS with 5% OCV and 25 ps | top +5.4 ps (partition unchanged, +24.0 ps) | sign-off |
+| hold | met at SS and FF, 8 ps | top +14.8 ps (FF) | sign-off |
+| flat timing, all eight placements | met at SS and FF, both modes | setup +9.8 ps (SS), hold +10.5 ps (FF) | flat timing |
+| clock insertion at every flop | at most 595 ps at SS | 530.7 ps (u_part3); the top's own flops at most 524.8 ps | clock report |
+| clock skew | at most 100 ps | 33.9 ps at SS, 23.6 at TT, 19.2 at FF | clock report |
+| clock unchanged by the ECO | partition pins and the top's mean within 2 ps of 1.0 | pins within 0.1 ps, mean +0.3 ps (518.7 ps) | clock compare |
+| frozen | ports, pins, pin order, outline, placement, clock tree | held; 9 new registers and 79 removed gates excepted | sign-off |
+| ECO size | at most 169 cells added, 98 removed, none of 1.0 moved or resized | 144 added, 79 removed, 0 moved, 0 resized, 471 nets rerouted | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 and 19 | sign-off |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off |
+| SLVT share | at most 32% of cells | 4.1% in all | SLVT share |
+| static IR drop | at most 2% at the top | 1.70% | sign-off |
+
+![West end of the ECO's top, new cells highlighted](doc/images/eco1_west.png)
+
 Release 1.0 is commit 45bb1b9. One `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of it rebuilt both levels from synthesis to GDS and
 gave **SIGNOFF PASS** at both levels, with the release bars and nothing
@@ -52,14 +83,20 @@ The pictures in `doc/images/` are drawn by `flow/partition/picture.tcl` and
 `flow/top/picture_routed.tcl` (and `picture.tcl` for the placed ones) from the
 release run's layouts, and reduced for this page. The close view of the
 north rows shows 30 um of u_part0's north edge: its readout pins, their port
-buffers in the strip and the ports above.
+buffers in the strip and the ports above. The view of the west end is drawn by
+`flow/eco1/picture.tcl` from the ECO's final layout of the release 1.1 run:
+the 60 um west of u_part0 over the full height, with the copied gates in
+green and the nine new registers in yellow among the locked cells of
+release 1.0.
 
 ## Build and test
 
 ```
 make test        # the bench on the RTL, in Verilator and in the simulator
 make signoff     # both levels from synthesis to GDS, the sign-off command and our own checks
-make handoff     # after make signoff: hand-off views of both levels in build/handoff
+make handoff     # after make signoff: hand-off views of both levels and of release 1.1 in build/handoff
+make eco1-test   # the bench of release 1.1 on the patched copy of the sources
+make gds-eco1    # the ECO of release 1.1 on release 1.0's routed top, to GDS
 ```
 
 `make test` is the test command that CI runs. The project needs the ASAP7
@@ -75,6 +112,7 @@ gives their versions and the step each one runs.
 | `tb/`, `model/`, `tests/` | testbench, bit-exact reference model, generated vectors (`make cases`) |
 | `constraints/` | SDC per level and mode |
 | `flow/partition/`, `flow/top/` | layout stages, one script each, with a checkpoint after each |
+| `eco/`, `flow/eco1/` | release 1.1: patches of the RTL, bench, model and vectors, and the ECO's layout steps |
 | `scripts/` | our own checks: floorplan, scan shift, four-state, flat timing, clock, SLVT share, bench figures |
 | `signoff/` | sign-off configurations, the specification's limits, and the pending list |
 | `doc/` | specification, interface notes, design review, integration notes |
@@ -86,6 +124,22 @@ gives their versions and the step each one runs.
 ## Open items
 
 Nothing is open in sign-off. These are known weaknesses:
+
+- The ECO's patch script finds the registers to change and the nets to cut
+  at by simulating both netlists on random patterns. Only sign-off's equiv
+  and rtl prove the result; a first version that matched nets on their
+  values alone joined a reset cone to a decoded net, and equiv failed on it.
+- The ECO's frozen table lists the 79 removed gates by name. They are the
+  names that release 1.0's database rebuilds to.
+- The ECO's level leaves five mutants standing (26 of 30 and 19 of 20 are
+  caught): the calibration store's read issue stuck at 1, the lane clock
+  gate's test enable inverted, bit 3 of the phase sum stuck at 0, the write
+  compare's constant 255 changed in a lane that element 127 never reaches at
+  six lanes, and bit 3 of the hold count's reload inverted. All are in the
+  unchanged partition, and none was seen at a port in any run.
+- The readout ports of the ECO's top lose 0.4 ps of setup, because the new
+  registers make the strobe unit's clock leaf about 4 ps later and move the
+  mean arrival that the ports are budgeted from by 0.3 ps.
 
 - Mutant 22 of the partition (a lane's holding flop without reset) is caught
   only by the third random-start reset run, whose seed was picked from 400
