@@ -20,14 +20,23 @@ module ttd_cal_store (
 
   assign last_beat = beat_write & (beat_address[8:7] == 2'd3);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      assembly <= 96'd0;
-    end else if (beat_write && !last_beat) begin
-      for (int b = 0; b < 3; b++) begin
-        if (beat_address[8:7] == 2'(b)) begin
-          assembly[32 * b +: 32] <= beat_data;
-        end
+  // Each 32-bit part of the assembly has a clock gate of its own, open at
+  // the reset and at the beat that writes it.
+  for (genvar b = 0; b < 3; b++) begin : g_assembly
+    logic part_clk;
+
+    ttd_clock_gate u_part_gate (
+      .clk       (clk),
+      .enable    (reset | (beat_write & (beat_address[8:7] == 2'(b)))),
+      .scan_en   (scan_en),
+      .gated_clk (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      if (reset) begin
+        assembly[32 * b +: 32] <= 32'd0;
+      end else begin
+        assembly[32 * b +: 32] <= beat_data;
       end
     end
   end
@@ -73,10 +82,17 @@ module ttd_cal_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      word <= read_word;
-    end
+  logic word_clk;
+
+  ttd_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= read_word;
   end
 
   // READBACK, BITS 31:0 FIRST

@@ -1,4 +1,4 @@
-// Lane clock gate built from the kit's integrated clock-gating cell.
+// Clock gate built from the kit's integrated clock-gating cell.
 module ttd_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -4,6 +4,7 @@ module ttd_delay_unit #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         read_valid,     // calibration read issued this cycle
   input  logic [6:0]   read_element,
   input  logic [2:0]   read_lane,
@@ -46,13 +47,58 @@ module ttd_delay_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // STAGE CLOCK GATES
+  // Each stage's registers load only in a cycle whose tag is valid, so each
+  // stage has a clock gate opened by the tag that goes with its data.
+  logic read_clk;                      // read_valid
+  logic word_clk;                      // read_valid_q
+  logic product_clk;                   // word_valid: the products
+  logic sum_clk;                       // product_valid: the sums
+
+  ttd_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  ttd_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (read_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  ttd_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  ttd_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_element_q <= read_element;
     read_lane_q <= read_lane;
+  end
+
+  always_ff @(posedge word_clk) begin
     word_element <= read_element_q;
     word_lane <= read_lane_q;
+  end
+
+  always_ff @(posedge product_clk) begin
     product_element <= word_element;
     product_lane <= word_lane;
+  end
+
+  always_ff @(posedge sum_clk) begin
     element_number <= product_element;
     sum_lane <= product_lane;
   end
@@ -89,7 +135,7 @@ module ttd_delay_unit #(
   assign v_low = {17'd0, beam_v[7:0]};
   assign v_high = 23'(signed'(beam_v[15:8]));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     xu_low <= x_wide * u_low;
     xu_high <= x_short * u_high;
     yv_low <= y_wide * v_low;
@@ -121,7 +167,7 @@ module ttd_delay_unit #(
   assign partial_sum[2] = partial_sum[1] ^ partial_carry[1] ^ term[4];
   assign partial_carry[2] = {(partial_sum[1][29:0] & partial_carry[1][29:0]) | (partial_sum[1][29:0] & term[4][29:0]) | (partial_carry[1][29:0] & term[4][29:0]), 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     delay_sum <= partial_sum[2];
     delay_carry <= partial_carry[2][30:1];
     points <= product_points;

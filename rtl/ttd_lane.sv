@@ -61,6 +61,8 @@ module ttd_lane (
   end
 
   // LANE CLOCK GATE
+  // The tap register and the stages behind it load in every cycle of a held
+  // element and of its drain, behind the lane gate.
   logic gate_enable;
   logic gated_clk;
 
@@ -74,18 +76,29 @@ module ttd_lane (
   );
 
   // HELD ELEMENT
+  // The registers that load once in sixteen cycles (the held element, the
+  // assembly's coarse code and number, and the write register) each have a
+  // clock gate of their own on the free clock, open only in the cycle that
+  // loads them, in place of a hold multiplexer behind the lane gate. No flop
+  // is more than one gate from the free clock.
+  logic        held_clk;
   logic [6:0]  element;
   logic [9:0]  coarse;
   logic [15:0] residual;
   logic [79:0] points;
 
-  always_ff @(posedge gated_clk) begin
-    if (load) begin
-      element <= load_element;
-      coarse <= load_coarse;
-      residual <= load_residual;
-      points <= load_points;
-    end
+  ttd_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    element <= load_element;
+    coarse <= load_coarse;
+    residual <= load_residual;
+    points <= load_points;
   end
 
   // TAP REGISTER
@@ -178,22 +191,36 @@ module ttd_lane (
 
   // The held element is replaced at the edge after its last cycle, so its
   // coarse code and number are copied into the assembly register then.
-  always_ff @(posedge gated_clk) begin
-    if (hold_last) begin
-      word_coarse <= coarse;
-      word_element <= element;
-    end
+  logic word_clk;
+
+  ttd_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (hold_last),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_coarse <= coarse;
+    word_element <= element;
   end
 
   // WRITE REGISTER
   logic [121:0] write_word;
   logic [6:0]   write_element;
 
-  always_ff @(posedge gated_clk) begin
-    if (word_valid) begin
-      write_word <= {word_coarse, codes};
-      write_element <= word_element;
-    end
+  logic         write_clk;
+
+  ttd_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= {word_coarse, codes};
+    write_element <= word_element;
   end
 
   assign write_address = {write_element, write_half};

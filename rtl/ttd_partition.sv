@@ -96,12 +96,21 @@ module ttd_partition #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (refresh_start) begin
-      refresh_bank <= ~(bank ^ spine_strobe);
-      beam_u <= spine_data[31:16];
-      beam_v <= spine_data[15:0];
-    end
+  // The refresh's bank and beam load only at its start, through a clock
+  // gate of their own.
+  logic beam_clk;
+
+  ttd_clock_gate u_beam_gate (
+    .clk       (clk),
+    .enable    (refresh_start),
+    .scan_en   (scan_en),
+    .gated_clk (beam_clk)
+  );
+
+  always_ff @(posedge beam_clk) begin
+    refresh_bank <= ~(bank ^ spine_strobe);
+    beam_u <= spine_data[31:16];
+    beam_v <= spine_data[15:0];
   end
 
   assign rdo_bank = bank;
@@ -152,6 +161,7 @@ module ttd_partition #(
   ) u_delay_unit (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .read_valid     (issue_read),
     .read_element   (issue_element),
     .read_lane      (issue_lane),
@@ -177,6 +187,7 @@ module ttd_partition #(
   ttd_subband_ring u_subband_ring (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .rotate        (|{lane_holding, element_load}),
     .write         (subband_write),
     .write_index   (spine_addr[3:0]),
@@ -242,6 +253,7 @@ module ttd_partition #(
   ttd_readout u_readout (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .start        (refresh_done),
     .bank         (refresh_bank),
     .read_enable  (read_enable),

@@ -2,6 +2,7 @@
 module ttd_readout (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        bank,
   output logic        read_enable,
@@ -33,15 +34,29 @@ module ttd_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read address loads only at the start and at each read, through a
+  // clock gate of its own.
+  logic address_clk;
+
+  ttd_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (start | read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (start) begin
       read_address <= 8'd0;
-    end else if (read_enable) begin
+    end else begin
       read_address <= read_address + 8'd1;
     end
   end
 
   // OUTPUT BUFFER
+  // The entries and the beat count load on rdo_ready, which reaches them on
+  // their data pins only; they have no clock gate, so that no gate enable
+  // depends on rdo_ready.
   logic        presented;
   logic        take;
   logic [2:0]  kept;

@@ -1,4 +1,6 @@
 // Wrapper of the 256 by 64 code-store macro, disabled during scan shift.
+// The macro's clock passes a gate of its own, open only in the cycles that
+// enable the macro.
 module ttd_sram_256x64 (
   input  logic        clk,
   input  logic        scan_en,
@@ -9,9 +11,23 @@ module ttd_sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic chip_enable;
+  logic ram_clk;
+
+  assign chip_enable = enable & ~scan_en;
+
+  // The gate's test enable is tied inactive: the macro is on no scan chain,
+  // and its chip enable is low while scan_en is high.
+  ttd_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (1'b0),
+    .gated_clk (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
-    .ce_in   (enable & ~scan_en),
+    .clk     (ram_clk),
+    .ce_in   (chip_enable),
     .we_in   (write),
     .addr_in (address),
     .wd_in   (write_data),

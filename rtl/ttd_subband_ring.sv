@@ -2,6 +2,7 @@
 module ttd_subband_ring (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        rotate,
   input  logic        write,
   input  logic [3:0]  write_index,
@@ -20,46 +21,57 @@ module ttd_subband_ring (
   logic [2:0]  point [16];
   logic [7:0]  weight [16];
 
-  logic [3:0]  next_index [16];
-  logic [15:0] next_frequency [16];
-  logic [2:0]  next_point [16];
-  logic [7:0]  next_weight [16];
+  // CLOCK GATES
+  // The indices change only when the ring turns, so they share one gate. Each
+  // entry's subband word has a gate of its own, open when the ring turns or
+  // when a write lands in that entry. The reset opens every gate.
+  logic index_clk;
 
-  // A write matches on the index that arrives at each position, so it lands
-  // in the right entry even in a cycle when the ring turns.
-  always_comb begin
+  ttd_clock_gate u_index_gate (
+    .clk       (clk),
+    .enable    (reset | rotate),
+    .scan_en   (scan_en),
+    .gated_clk (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (rotate) begin
-        next_index[i] = index[(i + 1) % 16];
-        next_frequency[i] = frequency[(i + 1) % 16];
-        next_point[i] = point[(i + 1) % 16];
-        next_weight[i] = weight[(i + 1) % 16];
+      if (reset) begin
+        index[i] <= 4'(i);
       end else begin
-        next_index[i] = index[i];
-        next_frequency[i] = frequency[i];
-        next_point[i] = point[i];
-        next_weight[i] = weight[i];
-      end
-      if (write && next_index[i] == write_index) begin
-        next_frequency[i] = write_word[15:0];
-        next_point[i] = write_word[18:16];
-        next_weight[i] = write_word[31:24];
+        index[i] <= index[(i + 1) % 16];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
+  // A write matches on the index that arrives at each position, so it lands
+  // in the right entry even in a cycle when the ring turns.
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic arriving_hit;
+    logic entry_clk;
+
+    assign arriving_hit = write & ((rotate ? index[(i + 1) % 16] : index[i]) == write_index);
+
+    ttd_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (reset | rotate | arriving_hit),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (reset) begin
-        index[i] <= 4'(i);
         frequency[i] <= 16'd0;
         point[i] <= 3'd0;
         weight[i] <= 8'd0;
+      end else if (arriving_hit) begin
+        frequency[i] <= write_word[15:0];
+        point[i] <= write_word[18:16];
+        weight[i] <= write_word[31:24];
       end else begin
-        index[i] <= next_index[i];
-        frequency[i] <= next_frequency[i];
-        point[i] <= next_point[i];
-        weight[i] <= next_weight[i];
+        frequency[i] <= frequency[(i + 1) % 16];
+        point[i] <= point[(i + 1) % 16];
+        weight[i] <= weight[(i + 1) % 16];
       end
     end
   end
