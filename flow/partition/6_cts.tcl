@@ -11,10 +11,10 @@ buffer_ports -inputs -outputs
 detailed_placement
 
 # CLOCK TREE
-# One tree from the clk pin reaches the flops, the six lane clock gates and
-# the four SRAMs, and the gated branches are balanced against the rest. The
-# SRAMs' clock pins stay on the register tree, each on a leaf of its own, so
-# that they are clocked with their flops and not on a separate macro tree.
+# One tree from the clk pin reaches the flops and the clock gates, and the
+# gated branches are balanced against the rest. Each SRAM's clock pin hangs
+# on the gate of its own wrapper, which sits on the register tree, so that the
+# SRAMs are clocked with their flops and not on a separate macro tree.
 # The slew aim at the slow corner keeps the registers' clock pins under the
 # kit's limit at the typical corner.
 clock_tree_synthesis \
@@ -23,34 +23,8 @@ clock_tree_synthesis \
     -max_slew $::env(PART_CTS_SLEW) \
     -no_gate_clones
 
-# Every SRAM clock pin must hang on a tree buffer of its own, and reach the
-# clock port through buffers alone, never through a lane's clock gate.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-set clock_net [[$block findBTerm clk] getNet]
-foreach sram [get_cells -filter "ref_name =~ fakeram*"] {
-    set name [get_full_name $sram]
-    set net [[[$block findInst $name] findITerm clk] getNet]
-    set leaf [driver_of $net]
-    if {$leaf eq "" || [llength [$net getITerms]] != 2} {
-        error "$name: clock pin does not have a tree buffer of its own"
-    }
-    while {$net ne $clock_net} {
-        set driver [driver_of $net]
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-            error "$name: clock pin reaches the clock port through [expr {$driver eq "" ? "no driver" : [$driver getName]}]"
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    puts "$name: clock from [$leaf getName] ([[$leaf getMaster] getName])"
-}
+source [file join [file dirname [info script]] sram_clocks.tcl]
+check_sram_clocks $block
 
 # TIMING REPAIR
 set ::clock_tree_built 1

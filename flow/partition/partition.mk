@@ -105,7 +105,7 @@ PART_ROUTE_STAGES := 6_cts 7_grt 8_drt 9_fill 10_eco
 route-partition: $(PART_FINAL)/11_final.odb
 $(foreach stage,$(PART_ROUTE_STAGES),$(eval route-partition-$(stage): $(PART_ROUTE)/$(stage).odb))
 
-$(PART_ROUTE)/6_cts.sum: $(PART_PLACE)/5_dpl.odb $(PART_SDC) $(PART_FLOW)/6_cts.tcl
+$(PART_ROUTE)/6_cts.sum: $(PART_PLACE)/5_dpl.odb $(PART_SDC) $(PART_FLOW)/6_cts.tcl $(PART_FLOW)/sram_clocks.tcl
 $(PART_ROUTE)/7_grt.sum: $(PART_ROUTE)/6_cts.odb $(PART_SDC) $(PART_FLOW)/7_grt.tcl
 $(PART_ROUTE)/8_drt.sum: $(PART_ROUTE)/7_grt.odb $(PART_SDC) $(PART_FLOW)/8_drt.tcl
 $(PART_ROUTE)/9_fill.sum: $(PART_ROUTE)/8_drt.odb $(PART_FLOW)/9_fill.tcl
