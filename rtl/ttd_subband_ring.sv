@@ -16,10 +16,12 @@ module ttd_subband_ring (
   output logic [7:0]  tap_weight
 );
 
-  logic [3:0]  index [16];
-  logic [15:0] frequency [16];
-  logic [2:0]  point [16];
-  logic [7:0]  weight [16];
+  // The entries are packed arrays, since each entry is written under a clock
+  // gate of its own and an unpacked array would be read as one memory.
+  logic [15:0][3:0]  index;
+  logic [15:0][15:0] frequency;
+  logic [15:0][2:0]  point;
+  logic [15:0][7:0]  weight;
 
   // CLOCK GATES
   // The indices change only when the ring turns, so they share one gate. Each
