@@ -2,8 +2,11 @@
 TOP_DIR      := $(BUILD)/palila_ttd/place
 TOP_NETLIST  := $(BUILD)/palila_ttd/synth/palila_ttd.v
 TOP_SDC      := constraints/palila_ttd_func.sdc
-TOP_PART_LEF := $(BUILD)/ttd_partition/views/ttd_partition.lef
-TOP_PART_LIB := $(BUILD)/ttd_partition/views/ttd_partition_SS.lib
+# The top is laid out against release 1.0's partition views, kept in budget/
+# as the partition's implementation budget, so that a rebuilt partition does
+# not move the top's layout. Sign-off times the top with the new views.
+TOP_PART_LEF := budget/ttd_partition.lef
+TOP_PART_LIB := budget/ttd_partition_SS.lib
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # LIBRARIES
@@ -107,7 +110,7 @@ $(TOP_DIR)/top_placed.png: $(TOP_DIR)/5_dpl.def $(TOP_PART_LEF) flow/top/picture
 TOP_CTS_DIR       := $(BUILD)/palila_ttd/cts
 TOP_ROUTE_DIR     := $(BUILD)/palila_ttd/route
 TOP_FINAL_DIR     := $(BUILD)/palila_ttd/final
-TOP_PART_LIB_FAST := $(BUILD)/ttd_partition/views/ttd_partition_FF.lib
+TOP_PART_LIB_FAST := budget/ttd_partition_FF.lib
 TOP_PART_GDS      := $(BUILD)/ttd_partition/final/ttd_partition.gds
 
 # CLOCK TREE
