@@ -7,6 +7,8 @@ include tools/tools.mk
 include tb/bench.mk
 include tb/checks.mk
 include scripts/checks.mk
+include scripts/budget.mk
+include scripts/gating.mk
 include flow/partition/partition.mk
 include flow/top/top.mk
 include flow/handoff/handoff.mk
@@ -19,15 +21,18 @@ help:
 	@echo "make place-partition place-top   both levels through detailed placement"
 	@echo "make signoff     every level to GDS, then the sign-off command"
 	@echo "make handoff     hand-off views of both levels in build/handoff"
+	@echo "make gating-check  clock-gate shares and gating intent on the partition's netlist"
 
 # SIGN-OFF
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # Both levels from the sources to GDS, the sign-off command at each level, and
 # our own checks, then the same for the ECO's top. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS := test test-lanes4 four-state signoff-partition signoff-top \
+SIGNOFF_STEPS := test test-lanes4 four-state signoff-partition compare-views compare-views-bad-input \
+                 gating-check gating-check-bad-input signoff-top \
                  check-floorplan-placed own-checks scan-shift own-checks-bad-input \
-                 eco1-test eco1-four-state signoff-eco1 own-checks-eco1 scan-shift-eco1 own-checks-eco1-bad-input
+                 eco1-test eco1-four-state signoff-eco1 check-budget-defs check-budget-defs-bad-input \
+                 own-checks-eco1 scan-shift-eco1 own-checks-eco1-bad-input
 
 .PHONY: signoff
 signoff:
