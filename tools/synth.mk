@@ -17,7 +17,7 @@ SYN_TOP_RTL       := $(call syn_files,design.json)
 
 syn_words = out=$(1) threads=$(SYN_THREADS) signoff=$(SYN_SIGNOFF_HOME)
 
-.PHONY: synth synth-partition synth-top syn-force equivalence-partition
+.PHONY: synth synth-partition synth-top syn-force equivalence-partition equivalence-release-1.0
 
 synth: synth-partition synth-top
 synth-partition: $(SYN_PARTITION_OUT)/ttd_partition.v
@@ -90,3 +90,32 @@ equivalence-partition: $(SYN_EQ_NETLIST)
 	    echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
 	    tail -n 5 run.log; \
 	    [ $$status -eq 0 ] || { echo "equivalence: not proved (exit $$status), see $(SYN_EQ_OUT)/run.log"; exit 1; }
+
+# EQUIVALENCE WITH RELEASE 1.0
+# The new partition's netlist against release 1.0's partition RTL (commit
+# 45bb1b9), with the clock gates read as enables and the SRAM gates bypassed
+# in a copy. The checker refuses a word-level candidate, so the netlist stands
+# for the new RTL, which sign-off's equiv proves it equal to.
+SYN_EQ10_COMMIT := 45bb1b9
+SYN_EQ10_OUT    ?= build/ttd_partition/eqcheck_1.0
+SYN_EQ10_WALL   ?= 1800
+
+equivalence-release-1.0: $(SYN_PARTITION_OUT)/ttd_partition.v
+	@rm -rf $(SYN_EQ10_OUT)
+	@mkdir -p $(SYN_EQ10_OUT)/in $(SYN_EQ10_OUT)/rtl
+	@for file in $(SYN_PARTITION_RTL); do \
+	  git show $(SYN_EQ10_COMMIT):$$file > $(SYN_EQ10_OUT)/rtl/$$(basename $$file) || exit 1; done
+	@$(SYNTH) ref --top ttd_partition $(addprefix --lib ,$(SYN_EQ_LIBS)) --remove-port scan_out \
+	    --findings $(SYN_EQ10_OUT)/in/ref.findings -o $(SYN_EQ10_OUT)/in/ref.v \
+	    $(addprefix $(SYN_EQ10_OUT)/rtl/,$(notdir $(SYN_PARTITION_RTL))) > $(SYN_EQ10_OUT)/ref.log 2>&1 \
+	    || { tail -n 20 $(SYN_EQ10_OUT)/ref.log; echo "equivalence: the reference failed"; exit 1; }
+	@tclsh tools/eqcheck/remove_port.tcl $< $(SYN_EQ10_OUT)/netlist_scan.v ttd_partition scan_out
+	@$(SYN_PYTHON) tools/eqcheck/bypass_sram_gates.py $(SYN_EQ10_OUT)/netlist_scan.v $(SYN_EQ10_OUT)/in/netlist.v
+	@sed -e "s|@LIBERTY@|$(SYN_EQ_LIST)|" \
+	    -e 's|@THREADS@|$(SYN_THREADS)|' -e 's|@WALL@|$(SYN_EQ10_WALL)|' \
+	    tools/eqcheck/ttd_partition_1.0.job.in > $(SYN_EQ10_OUT)/job.yaml
+	@cd "$$(realpath $(SYN_EQ10_OUT))" && start=$$(date +%s); \
+	    $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	    echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
+	    grep -h 'Verdict' run.log; \
+	    [ $$status -eq 0 ] || { echo "equivalence with release 1.0: not proved (exit $$status), see $(SYN_EQ10_OUT)/run.log"; exit 1; }
