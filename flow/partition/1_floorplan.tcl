@@ -110,46 +110,95 @@ tapcell -distance $::env(PART_TAP_DISTANCE) \
     -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-# Spine, clock, reset and scan pins go on the south edge and the readout on
-# the north edge. The stretches of edge in front of the corner macros stay free.
-set south {}
-set north {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[regexp {^(clk|rst_n|spi_.*|spo_.*|scan_.*)$} $name]} {
-        lappend south $name
-    } elseif {[regexp {^rdo_} $name]} {
-        lappend north $name
-    } else {
-        error "port $name has no edge in the floorplan"
+# Every signal pin is placed exactly where the partition budget's abstract
+# draws it, so that the abstract stays release 1.0's whatever the netlist
+# gives. A port that the abstract lacks, or a pin that the netlist lacks, is
+# an error.
+set abstract_pins [dict create]
+set abstract_size {}
+set pin_name {}
+set channel [open $::env(PART_PIN_LEF)]
+foreach line [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        SIZE {
+            set abstract_size [list [lindex $words 1] [lindex $words 3]]
+        }
+        PIN {
+            set pin_name [lindex $words 1]
+            dict set abstract_pins $pin_name [dict create use SIGNAL direction {} shapes {}]
+        }
+        DIRECTION - USE {
+            if {$pin_name ne ""} {
+                dict set abstract_pins $pin_name [string tolower [lindex $words 0]] [lindex $words 1]
+            }
+        }
+        LAYER {
+            set layer [lindex $words 1]
+        }
+        RECT {
+            if {$pin_name ne ""} {
+                dict with abstract_pins $pin_name {
+                    lappend shapes [list $layer {*}[lrange $words 1 4]]
+                }
+            }
+        }
+        END {
+            if {[lindex $words 1] eq $pin_name} {
+                set pin_name {}
+            }
+        }
     }
 }
+close $channel
 
-set pin_layer $::env(PART_PIN_LAYER)
-set die_centre [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_centre - 0.5}] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer -location [list [expr {$die_centre + 0.5}] 0] -force_to_die_boundary
-
-# Scan pins are spread evenly along the free stretch of the south edge, in
-# chain order from west to east, to meet the chains cut by location later.
-set free_left [expr {$core_left + [ord::dbu_to_microns [[[$block findInst $cal_west] getBBox] getDX]] + $halo}]
-set free_right [expr {$core_right - [ord::dbu_to_microns [[[$block findInst $cal_east] getBBox] getDX]] - $halo}]
-set chains $::env(PART_SCAN_CHAINS)
-set step [expr {($free_right - $free_left) / $chains}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set x [expr {$free_left + ($chain + 0.5) * $step}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer -location [list [expr {$x - 0.25}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer -location [list [expr {$x + 0.25}] 0] -force_to_die_boundary
+if {$abstract_size ne [list [format %g $die_width] [format %g $die_height]]} {
+    error "the abstract is $abstract_size um, the die [format %g $die_width] x [format %g $die_height] um"
 }
 
-set top_left [expr {$core_left + [ord::dbu_to_microns [[[$block findInst $bank_a] getBBox] getDX]] + $halo}]
-set top_right [expr {$core_right - [ord::dbu_to_microns [[[$block findInst $bank_b] getBBox] getDX]] - $halo}]
-set exclusions [list \
-    -exclude bottom:0-$free_left -exclude bottom:$free_right-$die_width \
-    -exclude top:0-$top_left -exclude top:$top_right-$die_width]
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $south {^(clk|rst_n|scan_in.*|scan_out.*)$}] -region bottom:*
-set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers M4 -ver_layers $pin_layer {*}$exclusions
+dict for {name pin} $abstract_pins {
+    if {[dict get $pin use] in {POWER GROUND}} {
+        dict unset abstract_pins $name
+    } elseif {[llength [dict get $pin shapes]] != 1} {
+        error "pin $name has [llength [dict get $pin shapes]] shapes in the abstract, one expected"
+    }
+}
+set ports [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]
+set missing {}
+foreach name $ports {
+    if {![dict exists $abstract_pins $name]} {
+        lappend missing $name
+    }
+}
+set extra {}
+foreach name [dict keys $abstract_pins] {
+    if {$name ni $ports} {
+        lappend extra $name
+    }
+}
+if {[llength $missing] || [llength $extra]} {
+    error "ports not in the abstract: {$missing}, abstract pins not in the netlist: {$extra}"
+}
+
+foreach name $ports {
+    set bterm [$block findBTerm $name]
+    set direction [dict get $abstract_pins $name direction]
+    if {$direction ne [$bterm getIoType]} {
+        error "port $name is [$bterm getIoType] in the netlist and $direction in the abstract"
+    }
+    lassign [lindex [dict get $abstract_pins $name shapes] 0] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+
+    set wanted [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$placed ne $wanted} {
+        error "pin $name was placed at {$placed}, the abstract has {$wanted} (database units)"
+    }
+}
+puts "pins: [llength $ports] placed as in [file tail $::env(PART_PIN_LEF)]"
 
 # CHECKPOINT
 write_db $::env(PART_PLACE)/1_floorplan.odb

@@ -15,6 +15,7 @@ PART_CORE_MARGINS   ?= 2.16 2.16 0.432 0.432
 PART_MACRO_HALO     ?= 2
 PART_TAP_DISTANCE   ?= 25
 PART_PIN_LAYER      ?= M5
+PART_PIN_LEF        ?= budget/ttd_partition.lef
 PART_BANK_A         ?= bank_?(a|0)([^a-z0-9]|$$)|bank\[0\]
 PART_CAL_WEST       ?= cal_?lo
 PART_SCAN_CHAINS    ?= 8
@@ -25,8 +26,7 @@ PART_SETUP_MARGIN   ?= 0
 
 PART_SETTINGS_common      := PART_PLACE PART_ROUTING_LAYERS
 PART_SETTINGS_1_floorplan := PART_NETLIST PART_SDC PART_DIE_WIDTH PART_DIE_HEIGHT PART_CORE_MARGINS \
-                             PART_MACRO_HALO PART_TAP_DISTANCE PART_PIN_LAYER PART_BANK_A PART_CAL_WEST \
-                             PART_SCAN_CHAINS
+                             PART_MACRO_HALO PART_TAP_DISTANCE PART_PIN_LEF PART_BANK_A PART_CAL_WEST
 PART_SETTINGS_2_pdn       := PART_MACRO_HALO
 PART_SETTINGS_3_scan      := PART_SDC
 PART_SETTINGS_4_gpl       := PART_SDC PART_GPL_DENSITY PART_SCAN_CHAINS PART_SCAN_EN_FANOUT PART_SCAN_BUFFER
@@ -46,7 +46,7 @@ $(foreach stage,$(PART_STAGES),$(eval place-partition-$(stage): $(PART_PLACE)/$(
 .SECONDARY: $(foreach corner,$(PART_CORNERS),$(PART_VIEWS)/ttd_partition_$(corner).sum)
 
 # STAGE INPUTS
-$(PART_PLACE)/1_floorplan.sum: $(PART_NETLIST) $(PART_SDC) $(PART_FLOW)/1_floorplan.tcl
+$(PART_PLACE)/1_floorplan.sum: $(PART_NETLIST) $(PART_SDC) $(PART_PIN_LEF) $(PART_FLOW)/1_floorplan.tcl
 $(PART_PLACE)/2_pdn.sum: $(PART_PLACE)/1_floorplan.odb $(PART_FLOW)/2_pdn.tcl
 $(PART_PLACE)/3_scan.sum: $(PART_PLACE)/2_pdn.odb $(PART_SDC) $(PART_FLOW)/3_scan.tcl
 $(PART_PLACE)/4_gpl.sum: $(PART_PLACE)/3_scan.odb $(PART_SDC) $(PART_FLOW)/4_gpl.tcl
