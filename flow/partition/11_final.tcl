@@ -29,6 +29,8 @@ report_clock_latency -corner fast >> $final/clock.rpt
 report_clock_skew -corner slow >> $final/clock.rpt
 report_clock_skew -corner fast >> $final/clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/drv.rpt
+report_gate_enables $final/gating.rpt
+report_gate_places $block $final/gates.rpt
 report_design_area
 foreach corner {slow fast} {
     puts "corner $corner: setup [format %.1f [worst_slack -max -corner $corner]] ps, hold [format %.1f [worst_slack -min -corner $corner]] ps"

@@ -8,6 +8,17 @@ set reports $::env(PART_ROUTE)/6_cts
 # tree, and scan_en, which case analysis holds here, already drives its own
 # buffer tree.
 buffer_ports -inputs -outputs
+
+# GATE PLACES
+# The placer sees only the box of a gated clock net, so it leaves a gate
+# anywhere inside it. Each gate is moved to the centre of the clock pins that
+# it drives, so that its branch of the tree starts there and the gate sits
+# beside its bank. Legalization then finds it a site.
+foreach gate [clock_gates $block] {
+    lassign [mean_place [sink_places $gate]] x y
+    set box [$gate getBBox]
+    $gate setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+}
 detailed_placement
 
 # CLOCK TREE
@@ -49,6 +60,7 @@ foreach corner {slow fast} {
     report_clock_skew -corner $corner >> $reports.clock.rpt
 }
 report_stage $reports
+report_gate_places $block $reports.gates.rpt
 
 # CHECKPOINT
 write_db $::env(PART_ROUTE)/6_cts.odb
