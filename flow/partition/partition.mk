@@ -227,3 +227,5 @@ check-floorplan-bad-input: $(PART_PLACE)/4_gpl.odb
 	cat $(PART_BAD)/missing.log; \
 	if [ $$status -ne 2 ]; then echo "check_floorplan passed a missing DEF (exit $$status)"; exit 1; fi
 	@echo "check_floorplan fails on both bad inputs"
+
+include $(PART_FLOW)/checks.mk

@@ -1,8 +1,9 @@
 # SRAM CLOCK PATHS
-# Every SRAM clock pin hangs on a driver of its own and reaches the clock port
-# through buffers and exactly one clock gate, the gate of its own wrapper
-# (u_ram and u_clock_gate side by side). A lane gate or any other gate on the
-# way is an error, since the SRAM would then be clocked off its flops' tree.
+# Every SRAM clock pin reaches the clock port through buffers and exactly one
+# clock gate, the gate of its own wrapper (u_ram and u_clock_gate side by
+# side), and that gate drives the pin alone. A lane gate or any other gate on
+# the way is an error, since the SRAM would then be clocked off its flops'
+# tree, and so is a pin with no gate at all.
 proc sram_clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -21,11 +22,12 @@ proc check_sram_clocks {block} {
         }
         set name [$inst getName]
         set own_gate [regsub {u_ram$} $name u_clock_gate.u_icg]
-        set net [[$inst findITerm clk] getNet]
-        set leaf [sram_clock_driver $net]
-        if {$leaf eq "" || [llength [$net getITerms]] != 2} {
-            error "$name: clock pin does not have a driver of its own"
+        set pin_net [[$inst findITerm clk] getNet]
+        if {$pin_net eq "NULL"} {
+            error "$name: clock pin is not connected"
         }
+
+        set net $pin_net
         set gates {}
         while {$net ne $clock_net} {
             set driver [sram_clock_driver $net]
@@ -42,8 +44,18 @@ proc check_sram_clocks {block} {
                 error "$name: clock pin reaches the clock port through [$driver getName] ($master)"
             }
         }
+        if {![llength $gates]} {
+            error "$name: clock pin reaches the clock port through buffers alone, not through $own_gate"
+        }
         if {$gates ne [list $own_gate]} {
-            error "$name: clock pin reaches the clock port through the gates {$gates}, not through $own_gate alone"
+            error "$name: clock pin reaches the clock port through the gates [join $gates {, }],\
+                not through $own_gate alone"
+        }
+
+        set leaf [sram_clock_driver $pin_net]
+        if {[llength [$pin_net getITerms]] != 2} {
+            error "$name: clock pin shares its net [$pin_net getName] with\
+                [expr {[llength [$pin_net getITerms]] - 2}] other pins"
         }
         puts "$name: clock from [$leaf getName] ([[$leaf getMaster] getName]) through its own gate"
         incr checked
