@@ -103,6 +103,61 @@ proc owner {name} {
     return top
 }
 
+# SRAM CLOCKS AGAINST THEIR FLOPS
+# Each SRAM's clock arrival beside those of the flops that launch its
+# address, write data, write enable and chip enable, and of the flops that
+# capture its read data, as min-max. Ports and other SRAMs among them are
+# left out.
+proc flop_clock_times {cells} {
+    set times {}
+    foreach cell $cells {
+        if {[string match fakeram* [get_property $cell ref_name]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || abs($arrival) > 1e20} {
+                error "flop clock pin [get_full_name $pin] has no arrival"
+            }
+            lappend times $arrival
+        }
+    }
+    return $times
+}
+
+proc time_range {times} {
+    if {![llength $times]} {
+        return "none"
+    }
+    return [format "%.1f-%.1f" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc report_sram_clocks {clock_pins} {
+    set groups {address ^addr_in data ^wd_in write ^we_in enable ^ce_in}
+    say "SRAM clock pins against the flops of their pins, late rise arrivals in ps:"
+    say [format "  %-40s %7s %13s %13s %13s %13s %13s" SRAM clock {*}[dict keys $groups] "read data"]
+    foreach clock_pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $clock_pins] {
+        set sram [get_cells -of_objects $clock_pin]
+        set columns {}
+        dict for {group pattern} $groups {
+            set pins {}
+            foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+                if {[regexp $pattern [get_property $pin lib_pin_name]]} {
+                    lappend pins $pin
+                }
+            }
+            if {![llength $pins]} {
+                error "[get_full_name $sram] has no pin of its $group"
+            }
+            lappend columns [time_range [flop_clock_times [get_fanin -to $pins -flat -startpoints_only -only_cells]]]
+        }
+        set outputs [get_pins -of_objects $sram -filter "direction == output"]
+        lappend columns [time_range [flop_clock_times [get_fanout -from $outputs -flat -endpoints_only -only_cells]]]
+        say [format "  %-40s %7.1f %13s %13s %13s %13s %13s" [get_full_name $sram] \
+            [get_property $clock_pin arrival_max_rise] {*}$columns]
+    }
+}
+
 if {$mode eq "func"} {
     set arrivals {}
     set unclocked {}
@@ -178,6 +233,7 @@ if {$mode eq "func"} {
     if {[llength $macros]} {
         set times [lsort -real [lmap pin $macros {get_property $pin arrival_max_rise}]]
         say [format "SRAM clock pins (not judged): %.1f to %.1f ps" [lindex $times 0] [lindex $times end]]
+        report_sram_clocks $macros
     }
 
     if {$judge_insertion} {
