@@ -6,8 +6,21 @@ set reports $::env(PART_ROUTE)/6_cts
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own. The clock is left to the
 # tree, and scan_en, which case analysis holds here, already drives its own
-# buffer tree.
-buffer_ports -inputs -outputs
+# buffer tree. Every output keeps the buffer of the budget's views, and no
+# repair resizes it, since the load tables of those views (late at SS, early
+# at FF) follow that cell.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $::env(PART_OUTPUT_BUFFER)
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(PART_OUTPUT_BUFFER)} {
+            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
 
 # GATE PLACES
 # The placer sees only the box of a gated clock net, so it leaves a gate
