@@ -28,7 +28,8 @@ help:
 # Both levels from the sources to GDS, the sign-off command at each level, and
 # our own checks, then the same for the ECO's top. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS := test test-lanes4 four-state signoff-partition compare-views compare-views-bad-input \
+SIGNOFF_STEPS := test test-lanes4 four-state signoff-partition check-partition-abstract sram-clocks-bad-input \
+                 compare-views compare-views-bad-input \
                  gating-check gating-check-bad-input signoff-top \
                  check-floorplan-placed own-checks scan-shift own-checks-bad-input \
                  eco1-test eco1-four-state signoff-eco1 check-budget-defs check-budget-defs-bad-input \

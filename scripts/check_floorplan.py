@@ -5,7 +5,9 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-UTILIZATION_PCT = 54.0          # cells, taps and macros over the core
+# Release 1.2 keeps release 1.0's outline, which was sized for 54%, and its
+# gates replace about 2,300 hold multiplexers, so the target is now 50%.
+UTILIZATION_PCT = 50.0          # cells, taps and macros over the core
 UTILIZATION_TOLERANCE_PCT = 3.0
 MACRO_HALO_UM = 2.0
 CHAINS = 8
