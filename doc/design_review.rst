@@ -7,7 +7,8 @@ it and reported only faults they could show. A second reading of the plan
 later added DR-7, which changed the architecture of the readout, and that
 change was reviewed in the same way. Release 1.1, which adds the beam entries
 to the status word as an ECO of the released top, got the same review as the
-plan and added DR-8 to DR-12. Each row gives the failing case, its severity,
+plan and added DR-8 to DR-12. Release 1.2, the low-power partition, added
+DR-13 to DR-19 in the same way. Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it.
 
 =====  ===========================================  ========  ===============================================  ==============================================
@@ -79,6 +80,37 @@ DR-12  Slot 3 holds ``u = a`` and is refreshed and  low       No stale flag is a
        ``active_entry`` to 3. A ``BEAM_READ`` of              reusing a slot must track this itself.           against the model.
        slot 3 returns ``b``, but the array steers
        with ``a``.
+DR-13  Gating the readout's entries and beat count  high      No gate enable depends on ``rdo_ready``. The     The view comparison at SS on ``rdo_ready``,
+       by synthesis puts ``rdo_ready`` on a gate              entries and the beat count stay ungated, and     the gate enables' setup and hold in every
+       enable, which needs 60 to 70 ps of setup at            only the read address is gated, from the         stage report, and both tops' sign-off and flat
+       SS at a clock pin 40 to 60 ps early.                   refresh done and the read enable, both register  timing.
+       ``rdo_ready`` into the entries is already              outputs.
+       the top's worst path (+5.4 ps).
+DR-14  ``views/`` can't be both the budget and the  high      Release 1.0's views are in ``budget/``, the      The partition's ``rebuilt`` check, ``check-
+       rebuilt copy. Keeping release 1.0's views              top's layout reads them from there, and          partition-abstract``, and ``check-budget-
+       there fails ``rebuilt`` and ``levels``, and            ``views/`` follows the new build. The floorplan  defs``, which compares both tops' routed DEFs
+       the top's layout reads the build's views,              takes its pins from the budget's abstract.       with release 1.1's, with its bad input.
+       so it would be laid out again.
+DR-15  With the SRAMs enabled in 28% of their       high      The target stays at 15.0 mW. The lanes' load-    Sign-off's power at TT on the workload against
+       cycles, gated SRAM clocks leave about 16.2             once registers get gates of their own on the     the goal in the partition's configuration,
+       mW, and gating only the ring, calibration              free clock, one deep, and the delay unit's       beside the gating check's enabled and open
+       store and readout saves under 1 mW.                    stages are gated by their valid tags.            shares.
+DR-16  The partition's mutants sit at the bar with  high      No operand holds. Each register gate replaces    Sign-off's mutants on the new RTL before any
+       the bench locked. A gate kept beside its               its multiplexer, and each SRAM gate sits inside  layout, with every survivor on a gating line
+       hold multiplexer, or an operand hold, gives            its wrapper on the chip enable.                  read (record *Release 1.2 design*).
+       a mutant that changes only power.
+DR-17  The clock tree stage stops when anything     low       The stage allows exactly the gate of the SRAM's  The stage itself, and ``sram-clocks-bad-
+       but a buffer lies between an SRAM clock pin            own wrapper, and still rejects any other gate.   input``: an SRAM on a lane gate and an SRAM on
+       and the clock port, so it rejects the SRAM                                                              the free tree both fail.
+       gates.
+DR-18  The view comparison checked setup only,      low       The FF views are compared too: no clock-to-      ``compare-views`` and its bad inputs, and flat
+       while the top is frozen with +14.8 ps of               output delay shorter and no hold time larger     hold timing at all eight placements.
+       hold at FF. A later clock in the new                   than the budget's.
+       partition at FF can fail hold with no
+       repair at the top.
+DR-19  A gating-intent check on the RTL bench sees  low       The check runs on the final netlist's workload   ``gating-check`` and ``gating-check-bad-
+       no gate that synthesis inserts.                        run, and a netlist with one gate forced open     input`` in make signoff.
+                                                              must fail it.
 =====  ===========================================  ========  ===============================================  ==============================================
 
 Checked and found sound: the refresh length at two to six lanes (about 1,048,

@@ -440,3 +440,122 @@ the cells added, removed and moved. The frozen comparison sees clock cells
 and sinks but not clock wires, so the clock report is run on the top before
 and after the ECO. The partition pins' arrivals and the top's mean arrival
 must agree within 2 ps.
+
+Change 2 (release 1.2): low-power partition
+--------------------------------------------
+
+Release 1.0's sign-off puts the block at 208.8 mW on the workload at TT, 203.3
+mW of it in the eight partitions. Of a partition's 25.4 mW, the four SRAMs'
+clock pins take 12.9 mW (their Liberty charges every clock edge, enabled or
+not), the fixed SRAM figure of the *Power* section 5.0 mW, flip-flops 3.9 mW,
+the clock tree 1.4 mW, combinational logic 1.7 mW and leakage 0.5 mW. In the
+power window (6,089 to 12,841 ns, the twelve refreshes and streams of the
+workload) the SRAMs are enabled in about 28% of their cycles, and 3,161 of the
+4,586 flip-flops hold through a feedback multiplexer while clocked in every
+cycle. Release 1.2 is a partition that drops into the released top and gates
+those clocks. Function, ports, pins, outline, abstract and port budgets stay
+as they are.
+
+Targets, on the same workload and window (sign-off's ``power_mw`` at TT):
+
+=====================  ============  =================
+level                  release 1.0   release 1.2 goal
+=====================  ============  =================
+``ttd_partition``      25.4 mW       at most 15.0 mW
+``palila_ttd_eco1``    208.8 mW      at most 130 mW
+=====================  ============  =================
+
+Both are goals in the levels' own sign-off configurations. Every other limit
+of releases 1.0 and 1.1 holds as it stands.
+
+Gating intent
+~~~~~~~~~~~~~
+
+A clock gate is closed in every cycle in which its bank is neither accessed
+nor loaded. Each gate is one ``ttd_clock_gate`` (the kit's ``ICGx1``), placed in
+the RTL, and replaces the hold multiplexer of its bank, so that a gate stuck
+open changes function. The register gates take ``scan_en`` on their test
+enable, and their flip-flops stay on the scan chains. The table gives every
+gate and the condition that opens it. Conditions are register outputs or
+simple functions of them, and none depends on ``rdo_ready``.
+
+=========================================  =====  ========  =================================================
+gate (in ``ttd_partition``)                count  flops     open when
+=========================================  =====  ========  =================================================
+SRAM wrapper ``u_clock_gate``              4      (macro)   the wrapper's chip enable (test enable tied low)
+lane ``u_clock_gate``                      6      253 each  load, holding, or any stage, word or write valid
+lane ``u_held_gate``                       6      113 each  the lane's element load
+lane ``u_word_gate``                       6      17 each   last cycle of the held element
+lane ``u_write_gate``                      6      129 each  the assembled word is valid
+delay unit ``u_read_gate``                 1      10        a calibration read is issued
+delay unit ``u_word_gate``                 1      10        its tag one stage on
+delay unit ``u_product_gate``              1      202       the calibration word is valid
+delay unit ``u_sum_gate``                  1      150       the products are valid
+ring ``u_index_gate``                      1      64        reset, or the ring turns
+ring ``g_entry[i].u_entry_gate``           16     27 each   reset, the ring turns, or a write lands in entry i
+``u_beam_gate``                            1      33        a ``REFRESH`` beat
+calibration ``g_assembly[b].u_part_gate``  3      32 each   reset, or a ``CAL_BEAT`` to part b
+calibration ``u_word_gate``                1      128       read data pending
+readout ``u_address_gate``                 1      8         refresh done, or a stream read
+=========================================  =====  ========  =================================================
+
+That puts 4,205 flip-flops behind gates and leaves 381 on the free clock.
+The lanes' load-once registers (held element, assembly word and write
+register) hang on gates of their own from the free clock, so no flip-flop is
+more than one gate deep. The rest of a lane stays behind the lane gate, as in
+release 1.0. The delay unit's stages now hold between valid tags, where they
+loaded in every cycle before; their outputs are read only under a valid tag.
+
+Left ungated:
+
+- The readout's three entries and its beat count, which load on
+  ``rdo_ready``. A gate on them would put ``rdo_ready``, already the top's
+  worst path, on a gate enable.
+- The spine input registers and the return registers, which load in every
+  cycle.
+- Banks of fewer than 8 bits (counters, tags and valid flags).
+
+The SRAMs' chip enables are register outputs, as before, and are held low in
+``shift``, so an SRAM gate needs no test enable.
+
+Power budget
+~~~~~~~~~~~~
+
+Gating the SRAM clocks alone was estimated at about 16.2 mW, because the SRAM
+clock edges of the enabled cycles remain. The register gates have to save the
+rest, which the lanes' load-once registers, the delay unit and the ring do.
+Our gating check reports, over the power window, each SRAM's enabled share
+and each gate's open share beside sign-off's power breakdown.
+
+Implementation budget of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top and the ECO of release 1.1 are not laid out again. Release 1.0's
+partition abstract and timing views are kept in ``budget/``, and the top's
+layout reads them from there (``TOP_PART_LEF``, ``TOP_PART_LIB`` and
+``TOP_PART_LIB_FAST``), so the top's routed DEF and the ECO's final DEF stay
+those of release 1.1, byte for byte. ``views/`` follows the new build, and
+sign-off times both tops with the new views and GDS.
+
+The partition's floorplan takes every pin shape from the budget's abstract,
+so the new abstract equals release 1.0's byte for byte. The new timing views
+must stay inside the budget at every pin:
+
+=====  ====================================  ==================================
+view   outputs                               inputs
+=====  ====================================  ==================================
+SS     no clock-to-output delay longer       no setup time larger
+FF     no clock-to-output delay shorter      no hold time larger
+=====  ====================================  ==================================
+
+Tables are compared at every entry. The comparison and the DEF check run in
+``make signoff``, each with its bad-input case.
+
+Verification
+~~~~~~~~~~~~
+
+The bench and its vectors are those of release 1.1 and are not changed.
+Sign-off's equivalence and RTL checks prove each netlist against the new RTL,
+and its mutants run on the new RTL. The gating check runs the workload on the
+final netlist of the partition and fails if any gate opens in a cycle in which
+the table above does not open it, or stays closed when it does.

@@ -93,6 +93,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 
+# POWER GOAL
+# Release 1.2's block power on the workload at TT, with the gated partition.
+[[goal]]
+figure = "power_mw"
+max = 130
+
 # POWER
 # Bump plan of the final layout: VDD and VSS bumps at 50 um pitch on M9, each
 # feeding its rail's straps under a 16 um pad. The sources are written by
