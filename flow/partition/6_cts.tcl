@@ -22,6 +22,77 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# INPUT CHAINS
+# Each input gets the chain of buffers that release 1.0 had from the port to
+# its first register, cell for cell, and no repair touches it. The budget's
+# setup and hold tables follow the port cell's response to the input slew, and
+# the buffers that repair would choose here (a BUFx4 at the port, one hold
+# buffer fewer) put setup up to 58 ps and hold up to 49 ps outside them.
+# Only the port cell is set where the port buffer drives more than one pin.
+# The net into the register stays open to hold repair, since some of the
+# registers are clocked later than in release 1.0 (rst_n_q by 28 ps at FF).
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+set db [ord::get_db]
+set chain_file [open $::env(PART_PORT_CHAINS)]
+set chain_count 0
+foreach line [split [read $chain_file] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+        continue
+    }
+    set cells [lassign $line port]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        error "input chains: $port is no input of the partition"
+    }
+    set net [$bterm getNet]
+    set sinks [net_sinks $net]
+    if {[llength $sinks] != 1 || ![string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+        error "input chains: $port drives no single port buffer"
+    }
+    set buffer [[lindex $sinks 0] getInst]
+    $buffer swapMaster [$db findMaster [lindex $cells 0]]
+    $net setDoNotTouch 1
+    set_dont_touch [get_cells [$buffer getName]]
+    set output [[$buffer findITerm Y] getNet]
+    set sinks [net_sinks $output]
+    if {[llength $sinks] == 1} {
+        set sink [lindex $sinks 0]
+        lassign [$buffer getLocation] from_x from_y
+        lassign [[$sink getInst] getLocation] to_x to_y
+        set count [llength $cells]
+        for {set index 1} {$index < $count} {incr index} {
+            set name input_chain_${chain_count}_$index
+            set master [$db findMaster [lindex $cells $index]]
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation [expr {$from_x + ($to_x - $from_x) * $index / $count}] \
+                [expr {$from_y + ($to_y - $from_y) * $index / $count}]
+            $inst setPlacementStatus PLACED
+            $sink disconnect
+            [$inst findITerm A] connect $output
+            set next [odb::dbNet_create $block ${name}_out]
+            [$inst findITerm Y] connect $next
+            $sink connect $next
+            $output setDoNotTouch 1
+            set_dont_touch [get_cells $name]
+            set output $next
+        }
+    } elseif {[llength $cells] > 1} {
+        puts "input chains: $port branches after its port buffer, only the port cell is set"
+    }
+    incr chain_count
+}
+close $chain_file
+puts "input chains: $chain_count inputs"
+
 # GATE PLACES
 # The placer sees only the box of a gated clock net, so it leaves a gate
 # anywhere inside it. Each gate is moved to the centre of the clock pins that

@@ -83,6 +83,7 @@ PART_CTS_BUFFERS     ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 PART_CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
 PART_CTS_SLEW        ?= 60
 PART_OUTPUT_BUFFER   ?= BUFx3_ASAP7_75t_SL
+PART_PORT_CHAINS     ?= $(PART_FLOW)/port_chains.txt
 PART_HOLD_MARGIN     ?= 10
 PART_CLOCK_LAYERS    ?= M4-M6
 PART_GRT_ADJUSTMENT  ?= 0.25
@@ -90,7 +91,7 @@ PART_DRT_ITERATIONS  ?= 64
 PART_FILLERS         ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PART_PHYSICAL_CELLS  ?= TAPCELL_ASAP7_75t_R $(PART_FILLERS)
 
-PART_SETTINGS_6_cts   := PART_ROUTE PART_SDC PART_OUTPUT_BUFFER PART_CTS_BUFFERS PART_CTS_ROOT_BUFFER PART_CTS_SLEW \
+PART_SETTINGS_6_cts   := PART_ROUTE PART_SDC PART_OUTPUT_BUFFER PART_PORT_CHAINS PART_CTS_BUFFERS PART_CTS_ROOT_BUFFER PART_CTS_SLEW \
                          PART_SETUP_MARGIN PART_HOLD_MARGIN
 PART_SETTINGS_7_grt   := PART_ROUTE PART_SDC PART_CLOCK_LAYERS PART_GRT_ADJUSTMENT PART_SETUP_MARGIN \
                          PART_HOLD_MARGIN
@@ -101,12 +102,13 @@ PART_SETTINGS_11_final := PART_ROUTE PART_FINAL PART_SDC PART_PHYSICAL_CELLS
 
 PART_ROUTE_STAGES := 6_cts 7_grt 8_drt 9_fill 10_eco
 
-.PHONY: route-partition gds-partition signoff-partition $(addprefix route-partition-,$(PART_ROUTE_STAGES))
+.PHONY: route-partition gds-partition signoff-partition port-chains-partition $(addprefix route-partition-,$(PART_ROUTE_STAGES))
 
 route-partition: $(PART_FINAL)/11_final.odb
 $(foreach stage,$(PART_ROUTE_STAGES),$(eval route-partition-$(stage): $(PART_ROUTE)/$(stage).odb))
 
-$(PART_ROUTE)/6_cts.sum: $(PART_PLACE)/5_dpl.odb $(PART_SDC) $(PART_FLOW)/6_cts.tcl $(PART_FLOW)/sram_clocks.tcl
+$(PART_ROUTE)/6_cts.sum: $(PART_PLACE)/5_dpl.odb $(PART_SDC) $(PART_FLOW)/6_cts.tcl $(PART_FLOW)/sram_clocks.tcl \
+                         $(PART_PORT_CHAINS)
 $(PART_ROUTE)/7_grt.sum: $(PART_ROUTE)/6_cts.odb $(PART_SDC) $(PART_FLOW)/7_grt.tcl
 $(PART_ROUTE)/8_drt.sum: $(PART_ROUTE)/7_grt.odb $(PART_SDC) $(PART_FLOW)/8_drt.tcl
 $(PART_ROUTE)/9_fill.sum: $(PART_ROUTE)/8_drt.odb $(PART_FLOW)/9_fill.tcl
@@ -144,6 +146,14 @@ $(PART_FINAL)/%.odb: $(PART_FINAL)/%.sum
 	$(part_stage_run)
 
 $(PART_FINAL)/ttd_partition.def $(PART_FINAL)/ttd_partition.v $(PART_FINAL)/ttd_partition.spef: $(PART_FINAL)/11_final.odb ;
+
+# INPUT CHAINS TABLE
+# Made from release 1.0's routed partition, whose database PART_CHAIN_SOURCE
+# names, and committed.
+port-chains-partition:
+	@test -f "$(PART_CHAIN_SOURCE)" || { echo "port chains: PART_CHAIN_SOURCE names no database"; exit 1; }
+	env PART_CHAIN_SOURCE=$(PART_CHAIN_SOURCE) PART_CHAIN_TABLE=$(PART_PORT_CHAINS) $(PNR) $(PART_FLOW)/port_chains.tcl \
+	    > $(PART_ROUTE)/port_chains.log 2>&1 || { tail -n 20 $(PART_ROUTE)/port_chains.log; exit 1; }
 
 # GDS
 # The SRAMs have no layout and stay black boxes.
