@@ -332,3 +332,33 @@ file                                            contents
 ``palila_ttd_1.1/palila_ttd.spef``              parasitics, one file for all corners
 ``palila_ttd_1.1/palila_ttd_func.sdc``          constraints in func (also shift), unchanged
 ==============================================  ===============================================
+
+Release 1.2
+-----------
+
+Release 1.2 gates the partition's clocks and changes nothing that chip
+integration places or wires. The partition's ports, pins, outline, supplies
+and abstract are release 1.0's (the LEF is byte-equal), and the top's and the
+ECO's routed DEFs are release 1.1's byte for byte, so the top's abstract, GDS
+outside the partitions, netlists and SPEF are unchanged. Function, the status
+word, the scan chains and the constraints are as in release 1.1.
+
+What changes is inside the partition:
+
+- The partition's GDS, netlists and SPEF, with 55 clock gates (the gate table
+  is in the specification, section *Change 2*).
+- The partition's three timing views. They differ from release 1.0's at the
+  ports, since the clock tree and the port paths were built again. The top
+  is laid out against release 1.0's views, kept in ``budget/``, and is timed
+  at sign-off with the new ones. The new views are not inside release 1.0's
+  at every table entry (the view comparison in ``make signoff`` fails, record
+  *Release 1.2 design*), though the top meets timing with them at every
+  corner.
+- Power. The partition draws about half of release 1.0's power on the
+  workload, most of the saving in the SRAMs' clock pins, which now toggle
+  only in the cycles that enable each SRAM.
+
+The SRAM gates have their test enable tied low, since the SRAMs are on no
+chain and their chip enables are low in ``shift``. The register gates take
+``scan_en`` on their test enable, so every flip-flop shifts in ``shift`` as
+before.
