@@ -318,7 +318,7 @@ in all) and, since every ASAP7 scan flop gives its data inverted, its
 polarity from ``scan_in[0]`` to ``scan_out[0]`` is the opposite of release
 1.0's. The other chains are unchanged.
 
-The figures of release 1.1 are those of the release run of ae5090c (run
+The figures of release 1.1 are those of the release run of e3d9f0f (run
 record *Release 1.1*). Partition clock pins moved by 0.1 ps at most, the
 top's mean arrival by 0.3 ps, and flat timing at the eight placements gave
 setup +9.8 ps at SS and hold +10.5 ps at FF.

@@ -1,6 +1,32 @@
 Release 1.1
 ===========
 
+Release 1.1 is commit e3d9f0f. One ``make signoff THREADS=4
+SIGNOFF_FLAGS=--release`` in a fresh clone of it, with an empty build folder,
+gave SIGNOFF PASS at all three levels and ended with status 0 after 151
+minutes on four threads:
+
+::
+
+    make signoff, commit e3d9f0f:
+    SIGNOFF PASS ttd_partition: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS palila_ttd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS palila_ttd_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every other make step passed as well: both benches, both four-state runs, the
+own checks of both tops with their bad-input cases, and the scan shift of
+both tops. The commits after ae5090c change only records, documents, the
+tools table, one comment of ``flow/eco1/4_repair.tcl`` and, in fbc05f5, the
+ECO's power in ``runs/signoff.csv``. The run rebuilt the same layouts as the
+run of ae5090c below: the final DEFs of the partition, the top and the ECO
+are byte-equal to that run's, and every sign-off figure is equal but the
+simulators' run times. The figures of release 1.1 are therefore those given
+in this record. ``make handoff`` was not run in this clone; it had passed in
+the clone of ae5090c.
+
+The run of ae5090c
+------------------
+
 ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` ran in a fresh clone of
 commit ae5090c with an empty build folder. It rebuilt release 1.0 from
 synthesis to GDS with its sign-off and own checks, then the ECO of release
@@ -14,8 +40,8 @@ of the ECO's working runs (record *ECO 1 on the released top*). The commits
 after ae5090c change only records, documents, the tools table and one
 comment of ``flow/eco1/4_repair.tcl``.
 
-Sign-off
---------
+Sign-off of ae5090c
+~~~~~~~~~~~~~~~~~~~
 
 ::
 

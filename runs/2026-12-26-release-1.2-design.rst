@@ -50,24 +50,27 @@ text of the ring's declarations changed, and the run passed:
 
 Coverage reached 100% of lines and branches. The survivors, each read:
 
-========  ==================================================  ==============================================
-mutant    change                                              reading
-========  ==================================================  ==============================================
-6         ``round_cycle`` bit 3 inverted in its start arm      release 1.0's survivor 5, not on a gating line
-20        ``phase_valid`` stuck at 1 in a code slot's write    release 1.0's survivor 20, not on a gating line
-21        the lane's ``holding`` loses its reset               no run starts a lane holding without a load
-22        ``~bank`` stuck at 1 in bank A's enable              gating line (bank A's SRAM gate). Bank A is
-                                                              then written and read with bank B; its words
-                                                              are rewritten by the next refresh before any
-                                                              stream reads them, and reads of A while B is
-                                                              selected are unused, so only power changes.
-                                                              Release 1.0's survivor 23.
-106       the ring's ``rotate`` stuck at 1                     gating line (the ring's 17 gates). The ring
-                                                              then turns in every cycle. Each entry carries
-                                                              its index and lanes place codes by it (DR-1),
-                                                              so only power changes. The gating check on the
-                                                              netlist fails such a gate.
-========  ==================================================  ==============================================
+========  ============================================  ==================================================
+mutant    change                                        reading
+========  ============================================  ==================================================
+6         ``round_cycle`` bit 3 inverted in its start   release 1.0's survivor 5, not on a gating line
+          arm
+20        ``phase_valid`` stuck at 1 in a code slot's   release 1.0's survivor 20, not on a gating line
+          write
+21        the lane's ``holding`` loses its reset        no run starts a lane holding without a load; not
+                                                        on a gating line
+22        ``~bank`` stuck at 1 in bank A's enable       gating line (bank A's SRAM gate). Bank A is then
+                                                        written and read with bank B. Its words are
+                                                        rewritten by the next refresh into it before any
+                                                        stream reads them, and its reads while B is
+                                                        selected are unused, so only power changes.
+                                                        Release 1.0's survivor 23.
+106       the ring's ``rotate`` stuck at 1              gating line (the ring's 17 gates). The ring then
+                                                        turns in every cycle. Each entry carries its index
+                                                        and lanes place codes by it (DR-1), so only power
+                                                        changes. The gating check on the netlist fails
+                                                        such a gate.
+========  ============================================  ==================================================
 
 The top's configuration, whose draw covers the partition's RTL too, caught 27
 of 30 and 18 of 20 (survivors 5, 21, 25 and 105, 109).
@@ -97,13 +100,15 @@ it, and the abstract equals release 1.0's byte for byte.
 
 The view comparison then failed. Three attempts were made:
 
-=======================================================  ==============  ===================================
-attempt                                                  groups outside  worst change
-=======================================================  ==============  ===================================
-pins from the budget's abstract                          26 of 34        +176.9 ps, ``rdo_data`` late at SS
-release 1.0's output buffer on every output, not resized 24 of 34        +57.6 ps, ``scan_in`` setup at SS
-release 1.0's buffer chain on every input as well        25 of 34        +30.6 ps, ``spi_data`` setup at SS
-=======================================================  ==============  ===================================
+==============================================  ==============  ======================================
+attempt                                         groups outside  worst change
+==============================================  ==============  ======================================
+pins from the budget's abstract                 26 of 34        +176.9 ps, ``rdo_data`` late at SS
+release 1.0's output buffer on every output,    24 of 34        +57.6 ps, ``scan_in`` setup at SS
+kept from resizing
+release 1.0's buffer chain on every input as    25 of 34        +30.6 ps, ``spi_data`` setup at SS
+well
+==============================================  ==============  ======================================
 
 The third is the committed state. What is left comes from the clock and the
 placement, not from the port cells. The gated tree reaches the port-facing

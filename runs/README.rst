@@ -25,6 +25,10 @@ release 1.0, top                     45bb1b9    GDS, release    +5.8      0     
 ECO 1, cut points by value alone     none       ECO, sign-off   +6.8      0          +14.8           0         0          equiv failed
 ECO 1, value and support             9bb0d6d    ECO, sign-off   +5.4      0          +14.8           0         0          144 added, 79 removed
 release 1.1, ECO's top               ae5090c    ECO, release    +5.4      0          +14.8           0         0          die 923.8 x 129.1 um
+release 1.1, clean run               e3d9f0f    ECO, release    +5.4      0          +14.8           0         0          all three PASS
+gated partition, budget's pins       51d9428    GDS, --only     n/a       n/a        n/a             0         n/a        views +176.9 ps out
+gated, 1.0's output buffers          e14f9c8    GDS, --only     +22.2     0          +10.2           0         n/a        12.15 mW, +57.6 ps
+gated, 1.0's input chains too        4f3b607    GDS, --only     +25.3     0          +9.8            0         0          12.12 mW, +30.6 ps
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -40,3 +44,4 @@ Records:
 - Release 1.0
 - ECO 1 on the released top
 - Release 1.1
+- Release 1.2 design: the gated partition

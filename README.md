@@ -15,21 +15,20 @@ partition (`ttd_partition`, 128 elements, six lanes) plus the top logic of
 
 ![Routed top level](doc/images/top_routed.png)
 
-Release 1.1 is commit ae5090c. It adds the beam entry fields to the status
+Release 1.1 is commit e3d9f0f. It adds the beam entry fields to the status
 word (`active_entry`, `active_valid`, `pending_entry`), made as an ECO of
 release 1.0's routed top: the partition, the ports, the pins, the outline,
 the power grid, the clock trunk and the placement of every cell of release
 1.0 are unchanged, and the top's abstract equals release 1.0's byte for
 byte. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it
-rebuilt release 1.0 and then the ECO. It gave **SIGNOFF PASS** for
-`ttd_partition` and `palila_ttd`, and `palila_ttd_eco1` passed every check
-but the record of its power, which had been recorded from a working build
-that left the partitions' power out. With that figure renewed (fbc05f5), the
-ECO's sign-off ran again with the release bars on the same build, and its
-verdict is in the record *Release 1.1*. The ECO's own figures are in the
-record *ECO 1 on the released top*.
+rebuilt release 1.0 and then the ECO, gave **SIGNOFF PASS** for
+`ttd_partition`, `palila_ttd` and `palila_ttd_eco1`, and passed every one of
+our own checks (record *Release 1.1*). The first release run, of ae5090c,
+had failed the ECO's record of its power, a figure written from a working
+build; e3d9f0f carries the renewed figure (fbc05f5) and rebuilt the same
+layouts. The ECO's own figures are in the record *ECO 1 on the released top*.
 
-| target | specification | measured, ECO's top (release run of ae5090c) | from |
+| target | specification | measured, ECO's top (release run of e3d9f0f) | from |
 |---|---|---|---|
 | clock | 1.2 GHz (833.3 ps), setup at SS with 5% OCV and 25 ps | top +5.4 ps (partition unchanged, +24.0 ps) | sign-off |
 | hold | met at SS and FF, 8 ps | top +14.8 ps (FF) | sign-off |
