@@ -88,6 +88,22 @@ the 60 um west of u_part0 over the full height, with the copied gates in
 green and the nine new registers in yellow among the locked cells of
 release 1.0.
 
+## Rebuilding a release
+
+Each release rebuilds from its own commit, since the lock (limits, bench and
+vectors) that `signoff` compares equals what each of them holds:
+
+```
+git checkout 45bb1b9 && make signoff THREADS=4 SIGNOFF_FLAGS=--release   # release 1.0
+git checkout e3d9f0f && make signoff THREADS=4 SIGNOFF_FLAGS=--release   # release 1.1 (rebuilds 1.0's top first)
+```
+
+Start each from an empty build folder. The layouts repeat exactly at four
+threads, which is what the releases were built with; the top's and the ECO's
+routed DEFs of release 1.1 are recorded by their sha256 in
+`scripts/budget_defs.sha256`, and `make check-budget-defs` compares a build
+with them.
+
 ## Build and test
 
 ```
@@ -112,7 +128,8 @@ gives their versions and the step each one runs.
 | `constraints/` | SDC per level and mode |
 | `flow/partition/`, `flow/top/` | layout stages, one script each, with a checkpoint after each |
 | `eco/`, `flow/eco1/` | release 1.1: patches of the RTL, bench, model and vectors, and the ECO's layout steps |
-| `scripts/` | our own checks: floorplan, scan shift, four-state, flat timing, clock, SLVT share, bench figures |
+| `budget/` | release 1.0's partition abstract and timing views, which the top is laid out against |
+| `scripts/` | our own checks: floorplan, scan shift, four-state, flat timing, clock, SLVT share, bench figures, gating, view comparison |
 | `signoff/` | sign-off configurations, the specification's limits, and the pending list |
 | `doc/` | specification, interface notes, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -122,7 +139,36 @@ gives their versions and the step each one runs.
 
 ## Open items
 
-Nothing is open in sign-off. These are known weaknesses:
+Release 1.2 has one listed miss, in `signoff/pending` as `views-budget`:
+
+- The gated partition's timing views are not inside release 1.0's at every
+  table entry. `make compare-views` fails at 25 of 34 pin groups, worst
+  +30.6 ps (setup of `spi_data` at SS), after three attempts: the budget's
+  pins (+176.9 ps), release 1.0's output buffers (+57.6 ps) and release
+  1.0's input buffer chains as well (+30.6 ps). The gated tree reaches the
+  port-facing registers later than release 1.0's, which raises hold at FF,
+  and hold buffers then cost setup at SS. Matching those registers' clock
+  arrival to release 1.0's was not tried. Both tops meet timing with the new
+  views at every corner (record *Release 1.2 design*).
+
+Known weaknesses of release 1.2:
+
+- Equivalence of the new partition with release 1.0's RTL is undecided
+  (`make equivalence-release-1.0`, exit 2): the delay unit's stages now hold
+  between valid tags, so no register pairing exists. The locked bench stands
+  in for it.
+- No bench run writes a subband while the ring turns. A first mutant draw
+  found that a wrong arriving-entry index in the ring's write match goes
+  unseen; the bench is locked, so the gap stays.
+- Two mutant survivors sit on gating lines and change only power: bank A's
+  enable in bank B's cycles, and the ring's turn stuck on. The gating check
+  on the netlist fails such gates, the bench can't.
+- The gate enables' test-enable pins have no timed path in `func`, where
+  `scan_en` is held low. With `scan_en` released against the functional
+  clock they would miss setup by about 234 ps at SS; the scan enable only
+  changes in `shift`, at 10 ns.
+
+Known weaknesses of releases 1.0 and 1.1:
 
 - The ECO's patch script finds the registers to change and the nets to cut
   at by simulating both netlists on random patterns. Only sign-off's equiv
