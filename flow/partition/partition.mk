@@ -193,10 +193,19 @@ part_picture = env QT_QPA_PLATFORM=offscreen PART_PICTURE_DEF=$< PART_PICTURE=$@
     openroad -threads $(THREADS) -no_init -no_splash -exit $(PART_FLOW)/picture.tcl > $(@D)/picture.log 2>&1 \
     || { tail -n 20 $(@D)/picture.log; exit 1; }
 
-picture-partition: $(PART_PLACE)/partition_placed.png $(PART_FINAL)/partition_routed.png
+picture-partition: $(PART_PLACE)/partition_placed.png $(PART_FINAL)/partition_routed.png $(PART_FINAL)/partition_gates.png
 
 $(PART_PLACE)/partition_placed.png: $(PART_PLACE)/5_dpl.def $(PART_FLOW)/picture.tcl
 	$(call part_picture,0,1200)
+
+# The routed partition with its clock gates highlighted. The highlight needs
+# the viewer's own session, so the viewer runs offscreen.
+$(PART_FINAL)/partition_gates.png: $(PART_FINAL)/ttd_partition.def $(PART_FLOW)/picture_gates.tcl
+	@rm -f $@
+	env QT_QPA_PLATFORM=offscreen PART_PICTURE_DEF=$< PART_PICTURE=$@ PART_PICTURE_RESOLUTION=0.25 \
+	    openroad -gui -threads $(THREADS) -no_init -no_splash $(PART_FLOW)/picture_gates.tcl > $(@D)/picture_gates.log 2>&1 \
+	    || { tail -n 20 $(@D)/picture_gates.log; exit 1; }
+	@test -s $@ || { tail -n 20 $(@D)/picture_gates.log; echo "partition layout: no picture of the gates"; exit 1; }
 
 $(PART_FINAL)/partition_routed.png: $(PART_FINAL)/ttd_partition.def $(PART_FLOW)/picture.tcl
 	$(call part_picture,1,600)
