@@ -137,6 +137,9 @@ handoff-views:
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_PART) $(HANDOFF_TOP) $(HANDOFF_TIMING) $(HANDOFF_ECO1) $(HANDOFF_WORK)
 	@$(MAKE) --no-print-directory handoff-partition-views
+	@cmp $(HANDOFF_PART)/ttd_partition.lef budget/ttd_partition.lef \
+	  || { echo "handoff: the partition's abstract differs from release 1.0's in budget/"; exit 1; }
+	@echo "handoff: the partition keeps release 1.0's abstract"
 	cp $(HANDOFF_PART_FINAL)/ttd_partition.gds $(HANDOFF_PART)/
 	cp $(HANDOFF_TOP_FINAL)/palila_ttd.gds $(HANDOFF_TOP)/
 	$(call handoff_netlists,ttd_partition,$(HANDOFF_PART_FINAL)/11_final.odb,0,ttd_partition,ttd_partition)
