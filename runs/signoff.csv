@@ -10,8 +10,8 @@ palila_ttd,excepted_endpoints,0
 palila_ttd,exceptions,2
 palila_ttd,hold_slack_ns,0.014865
 palila_ttd,period_ns,0.833334
-palila_ttd,power_mw,208.744
-palila_ttd,setup_slack_ns,0.005823
+palila_ttd,power_mw,102.371
+palila_ttd,setup_slack_ns,0.027556
 palila_ttd,synth_cells,4657
 palila_ttd,timed_endpoints,7652
 palila_ttd,wire_length_um,198802
@@ -26,8 +26,8 @@ palila_ttd_eco1,excepted_endpoints,0
 palila_ttd_eco1,exceptions,2
 palila_ttd_eco1,hold_slack_ns,0.014751
 palila_ttd_eco1,period_ns,0.833334
-palila_ttd_eco1,power_mw,208.768
-palila_ttd_eco1,setup_slack_ns,0.005387
+palila_ttd_eco1,power_mw,102.396
+palila_ttd_eco1,setup_slack_ns,0.012535
 palila_ttd_eco1,synth_cells,4655
 palila_ttd_eco1,timed_endpoints,7688
 palila_ttd_eco1,wire_length_um,201804
@@ -35,15 +35,15 @@ ttd_partition,bench_power_from_ns,6089
 ttd_partition,bench_power_to_ns,12841
 ttd_partition,bench_refresh_cycles,373
 ttd_partition,bench_strobe_cycles,4
-ttd_partition,cell_area_um2,3492
+ttd_partition,cell_area_um2,3277.58
 ttd_partition,core_area_um2,10480.8
 ttd_partition,die_area_um2,11010.8
 ttd_partition,excepted_endpoints,0
 ttd_partition,exceptions,2
-ttd_partition,hold_slack_ns,0.010496
+ttd_partition,hold_slack_ns,0.009762
 ttd_partition,period_ns,0.833334
-ttd_partition,power_mw,25.415
-ttd_partition,setup_slack_ns,0.02398
-ttd_partition,synth_cells,19366
-ttd_partition,timed_endpoints,19174
-ttd_partition,wire_length_um,107914
+ttd_partition,power_mw,12.1186
+ttd_partition,setup_slack_ns,0.02534
+ttd_partition,synth_cells,17836
+ttd_partition,timed_endpoints,18850
+ttd_partition,wire_length_um,96802.9
