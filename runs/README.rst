@@ -29,6 +29,8 @@ release 1.1, clean run               e3d9f0f    ECO, release    +5.4      0     
 gated partition, budget's pins       51d9428    GDS, --only     n/a       n/a        n/a             0         n/a        views +176.9 ps out
 gated, 1.0's output buffers          e14f9c8    GDS, --only     +22.2     0          +10.2           0         n/a        12.15 mW, +57.6 ps
 gated, 1.0's input chains too        4f3b607    GDS, --only     +25.3     0          +9.8            0         0          12.12 mW, +30.6 ps
+release 1.2 candidate, partition     0f492e5    GDS, sign-off   +25.3     0          +9.8            0         0          12.12 mW, 51.9%
+release 1.2 candidate, ECO's top     0f492e5    ECO, sign-off   +12.5     0          +14.8           0         0          102.40 mW
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -45,3 +47,4 @@ Records:
 - ECO 1 on the released top
 - Release 1.1
 - Release 1.2 design: the gated partition
+- Release 1.2 candidate run

@@ -15,6 +15,38 @@ partition (`ttd_partition`, 128 elements, six lanes) plus the top logic of
 
 ![Routed top level](doc/images/top_routed.png)
 
+Release 1.2, the low-power partition, is not released yet. Its partition
+gates its clocks with 55 clock gates: each SRAM's clock by its chip enable,
+and the registers that held through a multiplexer by what loads them. The
+partition drops into the released top unchanged: its pins, outline and
+abstract are release 1.0's byte for byte, and the top and the ECO of release
+1.1 are laid out against release 1.0's partition views in `budget/`, so
+their routed DEFs are release 1.1's. The candidate run of 0f492e5 (`make
+signoff` with `--record`, from a clean checkout) gave **SIGNOFF PASS** for `ttd_partition`, `palila_ttd` and `palila_ttd_eco1`, power goals included, and passed every own check but the view comparison; the
+release run with the release bars has not been run (record *Release 1.2
+candidate run*). Its figures:
+
+| target | specification | measured (candidate run of 0f492e5) | from |
+|---|---|---|---|
+| partition power | at most 15.0 mW (goal) | 12.12 mW (release 1.0: 25.42) | sign-off |
+| block power | at most 130 mW (goal, ECO's top) | 102.40 mW (release 1.1: 208.77) | sign-off |
+| clock | 1.2 GHz, setup at SS | partition +25.3 ps, top +27.6 ps, ECO's top +12.5 ps | sign-off |
+| hold | met at SS and FF | partition +9.8 ps, top +14.9 ps, ECO's top +14.8 ps (FF) | sign-off |
+| flat timing, all eight placements | met at SS and FF, both modes | setup +18.8 ps (SS), hold +9.8 ps (FF) | flat timing |
+| clock insertion at every flop | at most 595 ps at SS | 545.0 ps | clock report |
+| clock skew | at most 100 ps | 41.0 ps at SS, 29.3 at TT, 28.5 at FF | clock report |
+| gating intent | no gate open without an access or load | met, all 55 gates in all eight placements | gating check |
+| SRAM enabled share | | 28.5% (19.0, 19.0, 31.6, 44.3%) | gating check |
+| partition abstract | release 1.0's byte for byte | equal | abstract check |
+| tops' routed DEFs | release 1.1's byte for byte | equal | DEF check |
+| partition views | inside release 1.0's at every pin | **missed**: 25 of 34 pin groups, worst +30.6 ps | view comparison |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 26 and 19, top 27 and 18, ECO's top 27 and 18 | sign-off |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off |
+| SLVT share | at most 32% of cells | 4.5% in all | SLVT share |
+| static IR drop | at most 1% partition, 2% top | 0.32% + 0.81% | sign-off |
+
+![Gated partition, clock gates highlighted](doc/images/partition_gates.png)
+
 Release 1.1 is commit e3d9f0f. It adds the beam entry fields to the status
 word (`active_entry`, `active_valid`, `pending_entry`), made as an ECO of
 release 1.0's routed top: the partition, the ports, the pins, the outline,
@@ -86,7 +118,11 @@ buffers in the strip and the ports above. The view of the west end is drawn by
 `flow/eco1/picture.tcl` from the ECO's final layout of the release 1.1 run:
 the 60 um west of u_part0 over the full height, with the copied gates in
 green and the nine new registers in yellow among the locked cells of
-release 1.0.
+release 1.0. The view of the gated partition is drawn by
+`flow/partition/picture_gates.tcl` from the partition's final layout, which
+the candidate run of 0f492e5 rebuilt unchanged, with the 55 clock gates
+highlighted: the lanes' and the ring's in the middle, and each SRAM's gate at
+its macro's clock pin.
 
 ## Rebuilding a release
 
