@@ -354,11 +354,22 @@ What changes is inside the partition:
   at every table entry (the view comparison in ``make signoff`` fails, record
   *Release 1.2 design*), though the top meets timing with them at every
   corner.
-- Power. The partition draws about half of release 1.0's power on the
-  workload, most of the saving in the SRAMs' clock pins, which now toggle
-  only in the cycles that enable each SRAM.
+- Power. On the workload at TT the partition draws 12.12 mW against 25.42
+  mW, and the block 102.4 mW against 208.8 mW, most of the saving in the
+  SRAMs' clock pins, which now toggle only in the cycles that enable each
+  SRAM. The top's static IR drop falls from 1.70% to 0.81%.
 
 The SRAM gates have their test enable tied low, since the SRAMs are on no
 chain and their chip enables are low in ``shift``. The register gates take
 ``scan_en`` on their test enable, so every flip-flop shifts in ``shift`` as
 before.
+
+The figures are those of the candidate run of 0f492e5 (run record *Release
+1.2 candidate run*). With the new views the top's worst setup is +27.6 ps and
+the ECO's top's +12.5 ps at SS, hold +14.9 and +14.8 ps at FF, and flat
+timing at the eight placements gave setup +18.8 ps (ECO's top +2.8 ps, on
+``rsp_ready``) and hold +9.8 ps. ``make handoff`` gathers release 1.2 under
+the same names as before: ``ttd_partition/`` holds the gated partition's
+GDS, netlists, SPEF and views (the LEF equal to release 1.0's, which the
+hand-off checks), ``palila_ttd/`` release 1.0's top and ``palila_ttd_1.1/``
+the ECO's top, each merged with the gated partition.
