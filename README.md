@@ -204,6 +204,13 @@ Known weaknesses of release 1.2:
   clock they would miss setup by about 234 ps at SS; the scan enable only
   changes in `shift`, at 10 ns.
 
+- Flat timing of the ECO's top gives setup +2.8 ps at SS, on `rsp_ready`
+  into the response buffer's first word, against +9.8 ps in release 1.1 and
+  +12.5 ps at the ECO's sign-off. The top's port budgets count from the mean
+  clock arrival of the registers, which in the flat run includes the
+  partitions' registers, now clocked later by the gated tree. That is the
+  likely cause; it was not measured.
+
 Known weaknesses of releases 1.0 and 1.1:
 
 - The ECO's patch script finds the registers to change and the nets to cut
