@@ -31,6 +31,8 @@ gated, 1.0's output buffers          e14f9c8    GDS, --only     +22.2     0     
 gated, 1.0's input chains too        4f3b607    GDS, --only     +25.3     0          +9.8            0         0          12.12 mW, +30.6 ps
 release 1.2 candidate, partition     0f492e5    GDS, sign-off   +25.3     0          +9.8            0         0          12.12 mW, 51.9%
 release 1.2 candidate, ECO's top     0f492e5    ECO, sign-off   +12.5     0          +14.8           0         0          102.40 mW
+release 1.2, clean run, partition    f2fbd8b    GDS, release    +25.3     0          +9.8            0         0          12.12 mW, 51.9%
+release 1.2, clean run, ECO's top    f2fbd8b    ECO, release    +12.5     0          +14.8           0         0          102.40 mW
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -48,3 +50,4 @@ Records:
 - Release 1.1
 - Release 1.2 design: the gated partition
 - Release 1.2 candidate run
+- Release 1.2
