@@ -364,8 +364,9 @@ chain and their chip enables are low in ``shift``. The register gates take
 ``scan_en`` on their test enable, so every flip-flop shifts in ``shift`` as
 before.
 
-The figures are those of the candidate run of 0f492e5 (run record *Release
-1.2 candidate run*). With the new views the top's worst setup is +27.6 ps and
+Release 1.2 is commit f2fbd8b. The figures are those of its release run
+(run record *Release 1.2*), which gave SIGNOFF PASS at all three levels
+and passed every own check but the view comparison above. With the new views the top's worst setup is +27.6 ps and
 the ECO's top's +12.5 ps at SS, hold +14.9 and +14.8 ps at FF, and flat
 timing at the eight placements gave setup +18.8 ps (ECO's top +2.8 ps, on
 ``rsp_ready``) and hold +9.8 ps. ``make handoff`` gathers release 1.2 under

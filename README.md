@@ -15,24 +15,27 @@ partition (`ttd_partition`, 128 elements, six lanes) plus the top logic of
 
 ![Routed top level](doc/images/top_routed.png)
 
-Release 1.2, the low-power partition, is not released yet. Its partition
+Release 1.2, the low-power partition, is commit f2fbd8b. Its partition
 gates its clocks with 55 clock gates: each SRAM's clock by its chip enable,
 and the registers that held through a multiplexer by what loads them. The
 partition drops into the released top unchanged: its pins, outline and
 abstract are release 1.0's byte for byte, and the top and the ECO of release
 1.1 are laid out against release 1.0's partition views in `budget/`, so
-their routed DEFs are release 1.1's. The candidate run of 0f492e5 (`make
-signoff` with `--record`, from a clean checkout) gave **SIGNOFF PASS** for `ttd_partition`, `palila_ttd` and `palila_ttd_eco1`, power goals included, and passed every own check but the view comparison; the
-release run with the release bars has not been run (record *Release 1.2
-candidate run*). Its figures:
+their routed DEFs are release 1.1's. One `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it gave **SIGNOFF PASS**
+for `ttd_partition`, `palila_ttd` and `palila_ttd_eco1`, with the release
+bars, power goals included, and passed every own check but one: the view
+comparison, which fails and is listed under *Open items*. Release 1.2 is
+therefore **not signed off** as a whole; the release goes on with that miss
+listed, after three attempts (record *Release 1.2*). Its figures:
 
-| target | specification | measured (candidate run of 0f492e5) | from |
+| target | specification | measured (release run of f2fbd8b) | from |
 |---|---|---|---|
 | partition power | at most 15.0 mW (goal) | 12.12 mW (release 1.0: 25.42) | sign-off |
 | block power | at most 130 mW (goal, ECO's top) | 102.40 mW (release 1.1: 208.77) | sign-off |
 | clock | 1.2 GHz, setup at SS | partition +25.3 ps, top +27.6 ps, ECO's top +12.5 ps | sign-off |
 | hold | met at SS and FF | partition +9.8 ps, top +14.9 ps, ECO's top +14.8 ps (FF) | sign-off |
-| flat timing, all eight placements | met at SS and FF, both modes | setup +18.8 ps (SS), hold +9.8 ps (FF) | flat timing |
+| flat timing, all eight placements | met at SS and FF, both modes | setup +18.8 ps (SS; ECO's top +2.8 ps), hold +9.8 ps (FF) | flat timing |
 | clock insertion at every flop | at most 595 ps at SS | 545.0 ps | clock report |
 | clock skew | at most 100 ps | 41.0 ps at SS, 29.3 at TT, 28.5 at FF | clock report |
 | gating intent | no gate open without an access or load | met, all 55 gates in all eight placements | gating check |
@@ -120,7 +123,7 @@ the 60 um west of u_part0 over the full height, with the copied gates in
 green and the nine new registers in yellow among the locked cells of
 release 1.0. The view of the gated partition is drawn by
 `flow/partition/picture_gates.tcl` from the partition's final layout, which
-the candidate run of 0f492e5 rebuilt unchanged, with the 55 clock gates
+the release run of f2fbd8b rebuilt unchanged, with the 55 clock gates
 highlighted: the lanes' and the ring's in the middle, and each SRAM's gate at
 its macro's clock pin.
 
@@ -132,6 +135,7 @@ vectors) that `signoff` compares equals what each of them holds:
 ```
 git checkout 45bb1b9 && make signoff THREADS=4 SIGNOFF_FLAGS=--release   # release 1.0
 git checkout e3d9f0f && make signoff THREADS=4 SIGNOFF_FLAGS=--release   # release 1.1 (rebuilds 1.0's top first)
+git checkout f2fbd8b && make signoff THREADS=4 SIGNOFF_FLAGS=--release   # release 1.2 (ends with status 2 from the listed view comparison)
 ```
 
 Start each from an empty build folder. The layouts repeat exactly at four
@@ -175,7 +179,8 @@ gives their versions and the step each one runs.
 
 ## Open items
 
-Release 1.2 has one listed miss, in `signoff/pending` as `views-budget`:
+Release 1.2 has one listed miss, in `signoff/pending` as `views-budget`,
+and so is not signed off as a whole, though sign-off passed every level:
 
 - The gated partition's timing views are not inside release 1.0's at every
   table entry. `make compare-views` fails at 25 of 34 pin groups, worst
