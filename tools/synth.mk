@@ -119,3 +119,103 @@ equivalence-release-1.0: $(SYN_PARTITION_OUT)/ttd_partition.v
 	    echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
 	    grep -h 'Verdict' run.log; \
 	    [ $$status -eq 0 ] || { echo "equivalence with release 1.0: not proved (exit $$status), see $(SYN_EQ10_OUT)/run.log"; exit 1; }
+
+# EQUIVALENCE WITH RELEASE 1.0 BY UNIT
+# Each unit below the partition is proved apart against its release 1.0 RTL,
+# the clock gates read as enables. The candidate is the unit synthesized from
+# SYN_EQU_RTL, because the checker refuses a word-level candidate, and a
+# second job proves that netlist equal to the unit's current RTL. scan_en is
+# held at 0 as in the partition's own check.
+SYN_EQU_OUT   ?= build/eq_units
+SYN_EQU_RTL   ?= rtl
+SYN_EQU_WALL  ?= 900
+SYN_EQU_UNITS ?= ttd_clock_gate ttd_sram_128x64 ttd_sram_256x64 ttd_cal_store ttd_code_store \
+                 ttd_element_issue ttd_delay_unit ttd_delay_unit_loaded ttd_subband_ring ttd_lane ttd_readout \
+                 ttd_partition
+
+# Units not expected to prove, reported as open and not as passed.
+# ttd_delay_unit: since release 1.2 its stage registers (element, lane,
+#   products, sums) load only with a valid tag, where release 1.0 loaded them
+#   in every cycle. Its data outputs therefore differ in cycles that load no
+#   lane, and the checker finds that difference (exit 1).
+# ttd_delay_unit_loaded: the same unit with its data outputs seen only in a
+#   cycle that loads a lane, as the lanes read them. The outputs then agree,
+#   but the stage registers agree only under their valid tags, and the checker
+#   finds no relation between the registers (exit 2).
+SYN_EQU_OPEN ?= ttd_delay_unit ttd_delay_unit_loaded
+
+# Units with a LANES parameter are built at the partition's own value.
+SYN_EQU_LANES       := $(shell sed -n 's/^ *parameter int LANES = \([0-9][0-9]*\).*/\1/p' rtl/ttd_partition.sv)
+SYN_EQU_LANES_UNITS := ttd_code_store ttd_element_issue ttd_delay_unit ttd_delay_unit_loaded
+SYN_EQU_NO_SCAN     := ttd_element_issue
+
+# SRAMs in each unit, whose gates are bypassed in a copy of the netlist.
+SYN_EQU_SRAMS_ttd_sram_128x64 := 1
+SYN_EQU_SRAMS_ttd_sram_256x64 := 1
+SYN_EQU_SRAMS_ttd_cal_store   := 2
+SYN_EQU_SRAMS_ttd_code_store  := 2
+
+# Release 1.0's units that lack the scan_en port of release 1.2 are compared
+# through a wrapper that adds it, unread. The port is held at 0 in the job.
+SYN_EQU_GOLDEN_ttd_delay_unit   := ttd_delay_unit_scan_port
+SYN_EQU_GOLDEN_ttd_subband_ring := ttd_subband_ring_scan_port
+SYN_EQU_GOLDEN_ttd_readout      := ttd_readout_scan_port
+
+# The partition's own registers and beam gate, with every unit a box. Boxes
+# are compared at their pins, and scan_out is taken off as in the partition's
+# own check.
+SYN_EQU_BOXES_ttd_partition  := ttd_cal_store ttd_code_store ttd_element_issue ttd_delay_unit ttd_subband_ring \
+                                ttd_lane ttd_readout
+SYN_EQU_REMOVE_ttd_partition := scan_out
+
+SYN_EQU_OLD_RTL  = $(addprefix $(SYN_EQU_OUT)/rtl_1.0/,$(notdir $(SYN_PARTITION_RTL)))
+SYN_EQU_NEW_RTL  = $(addprefix $(SYN_EQU_RTL)/,$(notdir $(SYN_PARTITION_RTL)))
+SYN_EQU_SYN_LIBS := $(foreach lib,$(SYN_EQ_LIBS),$(if $(or $(findstring _SLVT_,$(lib)),$(findstring SEQ_LVT,$(lib))),,$(lib)))
+syn_equ_golden   = $(or $(SYN_EQU_GOLDEN_$(1)),$(1))
+syn_equ_wrapper  = $(wildcard tools/eqcheck/$(1).sv)
+
+.PHONY: equivalence-units-1.0 equivalence-units-1.0-bad-input
+
+equivalence-units-1.0: $(addprefix $(SYN_EQU_OUT)/,$(addsuffix /result.txt,$(SYN_EQU_UNITS)))
+	@$(SYN_PYTHON) tools/eqcheck/unit_summary.py $(SYN_EQU_OUT) "$(SYN_EQU_UNITS)" "$(filter $(SYN_EQU_UNITS),$(SYN_EQU_OPEN))" \
+	    || { echo "equivalence by unit: failed, see $(SYN_EQU_OUT)/summary.txt"; exit 1; }
+
+$(SYN_EQU_OUT)/rtl_1.0/files.txt: syn-force
+	@test -n "$(SYN_EQU_LANES)" || { echo "equivalence by unit: no LANES in rtl/ttd_partition.sv"; exit 1; }
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for file in $(SYN_PARTITION_RTL); do \
+	  git show $(SYN_EQ10_COMMIT):$$file > $(@D)/$$(basename $$file) || exit 1; done
+	@echo $(SYN_EQU_OLD_RTL) > $@
+
+$(SYN_EQU_OUT)/%/result.txt: $(SYN_EQU_OUT)/rtl_1.0/files.txt syn-force
+	@echo "equivalence by unit: $*"
+	@sh tools/eqcheck/run_unit.sh out=$(@D) unit=$* golden=$(call syn_equ_golden,$*) \
+	    srams=$(or $(SYN_EQU_SRAMS_$*),0) scan=$(if $(filter $*,$(SYN_EQU_NO_SCAN)),no,yes) \
+	    lanes=$(if $(filter $*,$(SYN_EQU_LANES_UNITS)),$(SYN_EQU_LANES)) \
+	    boxes="$(SYN_EQU_BOXES_$*)" remove_port=$(SYN_EQU_REMOVE_$*) \
+	    golden_files="$(SYN_EQU_OLD_RTL) $(call syn_equ_wrapper,$(call syn_equ_golden,$*))" \
+	    candidate_files="$(SYN_EQU_NEW_RTL) $(call syn_equ_wrapper,$*)" \
+	    ref_libs="$(SYN_EQ_LIBS)" syn_libs="$(SYN_EQU_SYN_LIBS)" job_libs="$(SYN_EQ_LIST)" \
+	    threads=$(SYN_THREADS) wall=$(SYN_EQU_WALL) synth="$(SYNTH)" equiv="$(EQUIV)" python="$(SYN_PYTHON)"
+
+# A copy of the RTL with one bit of the readout's port address inverted must
+# fail the readout's proof and no other, with the check itself running.
+SYN_EQU_BAD_OUT := $(SYN_EQU_OUT)/bad_input
+
+equivalence-units-1.0-bad-input:
+	@rm -rf $(SYN_EQU_BAD_OUT)
+	@mkdir -p $(SYN_EQU_BAD_OUT)/rtl
+	@cp $(SYN_PARTITION_RTL) $(SYN_EQU_BAD_OUT)/rtl/
+	@sed -i 's/assign rdo_addr = {bank, beat}/assign rdo_addr = {~bank, beat}/' $(SYN_EQU_BAD_OUT)/rtl/ttd_readout.sv
+	@! cmp -s rtl/ttd_readout.sv $(SYN_EQU_BAD_OUT)/rtl/ttd_readout.sv \
+	    || { echo "equivalence by unit, bad input: the readout was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory equivalence-units-1.0 SYN_EQU_OUT=$(SYN_EQU_BAD_OUT)/check \
+	    SYN_EQU_RTL=$(SYN_EQU_BAD_OUT)/rtl SYN_EQU_UNITS="ttd_element_issue ttd_readout" > $(SYN_EQU_BAD_OUT)/make.log 2>&1; then \
+	    cat $(SYN_EQU_BAD_OUT)/make.log; echo "equivalence by unit, bad input: the changed readout passed"; exit 1; fi
+	@cat $(SYN_EQU_BAD_OUT)/check/summary.txt
+	@grep -qx 'release_exit=1' $(SYN_EQU_BAD_OUT)/check/ttd_readout/result.txt \
+	    && grep -qx 'netlist_exit=0' $(SYN_EQU_BAD_OUT)/check/ttd_readout/result.txt \
+	    && grep -qx 'release_exit=0' $(SYN_EQU_BAD_OUT)/check/ttd_element_issue/result.txt \
+	    || { echo "equivalence by unit, bad input: failed, but not on the readout's difference alone"; exit 1; }
+	@echo "equivalence by unit, bad input: the changed readout failed as expected"
