@@ -88,3 +88,31 @@ compare-views-bad-input:
 	     END { exit !done }' $(BUDGET_DIR)/ttd_partition_SS.lib > $(BUDGET_BAD)/unread.lib
 	@$(call budget_expect,unread,2,pin attribute function is not read here)
 	@echo "compare_views fails on the longer output delay, the missing pin and the unread attribute"
+
+# PORT PATHS
+# The worst path at every port of the built partition, cut into clock,
+# register, port cell, cells and wire, against the same paths of a reference
+# partition, by pin group of the view comparison, with the clock arrival at
+# every port-facing register. PORT_REFERENCE names the final folder of the
+# reference's routed partition (11_final.odb and ttd_partition.spef), such as
+# release 1.0's, which commit 45bb1b9 builds.
+PORT_REFERENCE ?=
+PORT_FINAL     ?= $(BUILD)/ttd_partition/final
+PORT_DIR       ?= $(BUDGET_CHECKS)/port_paths
+PORT_LABELS    ?= reference new
+
+.PHONY: port-paths
+port-paths: $(PORT_FINAL)/11_final.odb $(BUDGET_NEW_VIEWS)/ttd_partition_SS.lib $(BUDGET_NEW_VIEWS)/ttd_partition_FF.lib
+	@test -f "$(PORT_REFERENCE)/11_final.odb" || { echo "port paths: PORT_REFERENCE names no routed partition"; exit 1; }
+	@mkdir -p $(PORT_DIR)/reference $(PORT_DIR)/new
+	@for side in reference new; do for corner in SS FF; do \
+	  final=$$([ $$side = reference ] && echo $(PORT_REFERENCE) || echo $(PORT_FINAL)); \
+	  env PORT_CORNER=$$corner PORT_FINAL=$$final PORT_SDC=$(PART_SDC) \
+	    PORT_PATHS=$(PORT_DIR)/$$side/paths_$$corner.tsv PORT_ARRIVALS=$(PORT_DIR)/$$side/arrivals_$$corner.tsv \
+	    $(PNR) scripts/port_paths.tcl > $(PORT_DIR)/$$side/$$corner.log 2>&1 \
+	    || { tail -n 20 $(PORT_DIR)/$$side/$$corner.log; echo "port paths: $$side $$corner failed"; exit 1; }; \
+	done; done
+	$(BUDGET_PYTHON) scripts/port_table.py --budget $(BUDGET_DIR)/ttd_partition_SS.lib $(BUDGET_DIR)/ttd_partition_FF.lib \
+	    --views $(BUDGET_NEW_VIEWS)/ttd_partition_SS.lib $(BUDGET_NEW_VIEWS)/ttd_partition_FF.lib \
+	    --reference $(PORT_DIR)/reference --new $(PORT_DIR)/new --label $(PORT_LABELS) \
+	    --groups $(PORT_DIR)/groups.rst --registers $(PORT_DIR)/registers.tsv
