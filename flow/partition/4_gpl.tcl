@@ -2,23 +2,6 @@ set previous_stage 3_scan
 source [file join [file dirname [info script]] load.tcl]
 read_sdc $::env(PART_SDC)
 
-# PORT REGISTERS
-# The registers that face the ports stand where release 1.0 placed them, as
-# do the cells of their ports below, so that the paths behind the budget's
-# views are laid out as they were.
-source [file join [file dirname [info script]] port_clock.tcl]
-register_finder $block
-set fixed 0
-foreach line [port_places register] {
-    lassign $line name master x y orient
-    set inst [find_register $name]
-    if {$inst ne "NULL"} {
-        fix_place $inst $master $x $y $orient
-        incr fixed
-    }
-}
-puts "port registers: $fixed placed as in release 1.0"
-
 # GLOBAL PLACEMENT
 # The scan enable is kept out of the placer's own buffering, so that it gets
 # the tree built below.
@@ -75,64 +58,12 @@ proc free_port {net} {
     }
 }
 
-# SCAN ENDS
-# Each chain starts and ends on the flops that release 1.0 had at its scan
-# ports. Where such a flop is now behind a clock gate, the nearest flop off
-# the gates in the chain takes its end and its place, so that the flops at
-# the scan ports all take the port clock.
-proc is_ungated {flop clock_net} {
-    return [expr {[[$flop findITerm CLK] getNet] eq $clock_net}]
-}
-
-proc swap_places {first second} {
-    set first_place [list [$first getLocation] [$first getOrient] [$first getPlacementStatus]]
-    set second_place [list [$second getLocation] [$second getOrient] [$second getPlacementStatus]]
-    $first setPlacementStatus PLACED
-    $second setPlacementStatus PLACED
-    foreach {inst place} [list $first $second_place $second $first_place] {
-        lassign $place location orient status
-        $inst setOrient $orient
-        $inst setLocation {*}$location
-        $inst setPlacementStatus $status
-    }
-}
-
-proc scan_end {order old_name clock_net block} {
-    set old [find_register $old_name]
-    if {$old ne "NULL" && [is_ungated $old $clock_net]} {
-        return [concat [list $old] [lsearch -all -inline -not -exact $order $old]]
-    }
-    foreach free {1 0} {
-        foreach flop $order {
-            if {[is_ungated $flop $clock_net] && (!$free || [$flop getPlacementStatus] ne "FIRM")} {
-                if {$old ne "NULL" && $free} {
-                    swap_places $old $flop
-                }
-                return [concat [list $flop] [lsearch -all -inline -not -exact $order $flop]]
-            }
-        }
-    }
-    error "scan chain: no flop off the clock gates"
-}
-
-set scan_ends [dict create]
-foreach line [concat [port_places scan_head] [port_places scan_tail]] {
-    dict set scan_ends {*}$line
-}
-
 set db [ord::get_db]
-set clock_net [[$block findBTerm clk] getNet]
 set chains $::env(PART_SCAN_CHAINS)
 set flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
         lappend flops $inst
-    }
-}
-foreach name [dict values $scan_ends] {
-    set inst [find_register $name]
-    if {$inst ne "NULL" && [is_ungated $inst $clock_net]} {
-        set flops [lsearch -all -inline -not -exact $flops $inst]
     }
 }
 set flops [sort_by 0 $flops]
@@ -143,9 +74,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set half [expr {[llength $strip] / 2}]
     set order [concat [sort_by 1 [lrange $strip 0 [expr {$half - 1}]]] \
                       [sort_by 1 [lrange $strip $half end] -decreasing]]
-
-    set order [scan_end $order [dict get $scan_ends "scan_in\[$chain\]"] $clock_net $block]
-    set order [lreverse [scan_end [lreverse $order] [dict get $scan_ends "scan_out\[$chain\]"] $clock_net $block]]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set net [$scan_in getNet]

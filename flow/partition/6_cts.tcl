@@ -11,11 +11,6 @@ set reports $::env(PART_ROUTE)/6_cts
 # at FF) follow that cell.
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $::env(PART_OUTPUT_BUFFER)
-source [file join [file dirname [info script]] port_clock.tcl]
-set output_places [dict create]
-foreach line [port_places output] {
-    dict set output_places [lindex $line 0] [lrange $line 1 end]
-}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
         continue
@@ -23,9 +18,6 @@ foreach bterm [$block getBTerms] {
     foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(PART_OUTPUT_BUFFER)} {
             set_dont_touch [get_cells [[$iterm getInst] getName]]
-            if {[dict exists $output_places [$bterm getName]]} {
-                fix_place [$iterm getInst] {*}[dict get $output_places [$bterm getName]]
-            }
         }
     }
 }
@@ -37,9 +29,8 @@ foreach bterm [$block getBTerms] {
 # the buffers that repair would choose here (a BUFx4 at the port, one hold
 # buffer fewer) put setup up to 58 ps and hold up to 49 ps outside them.
 # Only the port cell is set where the port buffer drives more than one pin.
-# The net into the register is closed to hold repair too, since the chain
-# already holds release 1.0's hold buffers and the register is clocked as
-# in release 1.0.
+# The net into the register stays open to hold repair, since some of the
+# registers are clocked later than in release 1.0 (rst_n_q by 28 ps at FF).
 proc net_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -48,11 +39,6 @@ proc net_sinks {net} {
         }
     }
     return $sinks
-}
-
-set chain_places [dict create]
-foreach line [port_places chain] {
-    dict set chain_places [lrange $line 0 1] [lrange $line 2 end]
 }
 
 set db [ord::get_db]
@@ -74,9 +60,6 @@ foreach line [split [read $chain_file] \n] {
     }
     set buffer [[lindex $sinks 0] getInst]
     $buffer swapMaster [$db findMaster [lindex $cells 0]]
-    if {[dict exists $chain_places [list $port 0]]} {
-        fix_place $buffer {*}[dict get $chain_places [list $port 0]]
-    }
     $net setDoNotTouch 1
     set_dont_touch [get_cells [$buffer getName]]
     set output [[$buffer findITerm Y] getNet]
@@ -93,9 +76,6 @@ foreach line [split [read $chain_file] \n] {
             $inst setLocation [expr {$from_x + ($to_x - $from_x) * $index / $count}] \
                 [expr {$from_y + ($to_y - $from_y) * $index / $count}]
             $inst setPlacementStatus PLACED
-            if {[dict exists $chain_places [list $port $index]]} {
-                fix_place $inst {*}[dict get $chain_places [list $port $index]]
-            }
             $sink disconnect
             [$inst findITerm A] connect $output
             set next [odb::dbNet_create $block ${name}_out]
@@ -105,7 +85,6 @@ foreach line [split [read $chain_file] \n] {
             set_dont_touch [get_cells $name]
             set output $next
         }
-        $output setDoNotTouch 1
     } elseif {[llength $cells] > 1} {
         puts "input chains: $port branches after its port buffer, only the port cell is set"
     }
@@ -126,25 +105,6 @@ foreach gate [clock_gates $block] {
 }
 detailed_placement
 
-# PORT REGISTERS
-# The registers that face the ports leave the tree and get a branch of their
-# own below, so that their clock arrives as in release 1.0, whose arrivals
-# the budget's views were written with. A register behind a clock gate keeps
-# its gate and its place in the tree.
-set clock_net [[$block findBTerm clk] getNet]
-set port_sinks {}
-set port_gated {}
-dict for {name role} [port_registers $block] {
-    set iterm [[$block findInst $name] findITerm CLK]
-    if {[$iterm getNet] eq $clock_net} {
-        $iterm disconnect
-        lappend port_sinks $iterm
-    } else {
-        lappend port_gated $name
-    }
-}
-puts "port clock: [llength $port_sinks] registers leave the tree, [llength $port_gated] stay behind gates: $port_gated"
-
 # CLOCK TREE
 # One tree from the clk pin reaches the flops and the clock gates, and the
 # gated branches are balanced against the rest. Each SRAM's clock pin hangs
@@ -160,18 +120,6 @@ clock_tree_synthesis \
 
 source [file join [file dirname [info script]] sram_clocks.tcl]
 check_sram_clocks $block
-
-# PORT CLOCK BRANCH
-# Built on its own, so that it is balanced within itself and not against the
-# gated tree.
-set port_net [build_port_branch $block $clock_net $port_sinks $::env(PART_PORT_BUFFER) \
-    $::env(PART_PORT_DELAYS)]
-clock_tree_synthesis \
-    -clk_nets [$port_net getName] \
-    -buf_list $::env(PART_CTS_BUFFERS) \
-    -root_buf $::env(PART_CTS_ROOT_BUFFER) \
-    -max_slew $::env(PART_PORT_SLEW) \
-    -no_gate_clones
 
 # TIMING REPAIR
 set ::clock_tree_built 1

@@ -22,7 +22,6 @@ PART_SCAN_CHAINS    ?= 8
 PART_SCAN_EN_FANOUT ?= 24
 PART_SCAN_BUFFER    ?= BUFx4_ASAP7_75t_R
 PART_GPL_DENSITY    ?= 0.70
-PART_PORT_PLACES    ?= $(PART_FLOW)/port_places.txt
 PART_SETUP_MARGIN   ?= 0
 
 PART_SETTINGS_common      := PART_PLACE PART_ROUTING_LAYERS
@@ -30,7 +29,7 @@ PART_SETTINGS_1_floorplan := PART_NETLIST PART_SDC PART_DIE_WIDTH PART_DIE_HEIGH
                              PART_MACRO_HALO PART_TAP_DISTANCE PART_PIN_LEF PART_BANK_A PART_CAL_WEST
 PART_SETTINGS_2_pdn       := PART_MACRO_HALO
 PART_SETTINGS_3_scan      := PART_SDC
-PART_SETTINGS_4_gpl       := PART_SDC PART_PORT_PLACES PART_GPL_DENSITY PART_SCAN_CHAINS PART_SCAN_EN_FANOUT PART_SCAN_BUFFER
+PART_SETTINGS_4_gpl       := PART_SDC PART_GPL_DENSITY PART_SCAN_CHAINS PART_SCAN_EN_FANOUT PART_SCAN_BUFFER
 PART_SETTINGS_5_dpl       := PART_SDC PART_SETUP_MARGIN
 
 PART_STAGES := 1_floorplan 2_pdn 3_scan 4_gpl 5_dpl
@@ -50,8 +49,7 @@ $(foreach stage,$(PART_STAGES),$(eval place-partition-$(stage): $(PART_PLACE)/$(
 $(PART_PLACE)/1_floorplan.sum: $(PART_NETLIST) $(PART_SDC) $(PART_PIN_LEF) $(PART_FLOW)/1_floorplan.tcl
 $(PART_PLACE)/2_pdn.sum: $(PART_PLACE)/1_floorplan.odb $(PART_FLOW)/2_pdn.tcl
 $(PART_PLACE)/3_scan.sum: $(PART_PLACE)/2_pdn.odb $(PART_SDC) $(PART_FLOW)/3_scan.tcl
-$(PART_PLACE)/4_gpl.sum: $(PART_PLACE)/3_scan.odb $(PART_SDC) $(PART_FLOW)/4_gpl.tcl $(PART_FLOW)/port_clock.tcl \
-                          scripts/port_registers.tcl $(PART_PORT_PLACES)
+$(PART_PLACE)/4_gpl.sum: $(PART_PLACE)/3_scan.odb $(PART_SDC) $(PART_FLOW)/4_gpl.tcl
 $(PART_PLACE)/5_dpl.sum: $(PART_PLACE)/4_gpl.odb $(PART_SDC) $(PART_FLOW)/5_dpl.tcl
 
 # STAGES
@@ -87,18 +85,14 @@ PART_CTS_SLEW        ?= 60
 PART_OUTPUT_BUFFER   ?= BUFx3_ASAP7_75t_SL
 PART_PORT_CHAINS     ?= $(PART_FLOW)/port_chains.txt
 PART_HOLD_MARGIN     ?= 10
-PART_PORT_BUFFER     ?= BUFx12f_ASAP7_75t_L
-PART_PORT_DELAYS     ?= BUFx4_ASAP7_75t_R
-PART_PORT_SLEW       ?= 75
 PART_CLOCK_LAYERS    ?= M4-M6
 PART_GRT_ADJUSTMENT  ?= 0.25
 PART_DRT_ITERATIONS  ?= 64
 PART_FILLERS         ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PART_PHYSICAL_CELLS  ?= TAPCELL_ASAP7_75t_R $(PART_FILLERS)
 
-PART_SETTINGS_6_cts   := PART_ROUTE PART_SDC PART_OUTPUT_BUFFER PART_PORT_CHAINS PART_PORT_PLACES PART_CTS_BUFFERS PART_CTS_ROOT_BUFFER PART_CTS_SLEW \
-                         PART_SETUP_MARGIN PART_HOLD_MARGIN PART_PORT_BUFFER \
-                         PART_PORT_DELAYS PART_PORT_SLEW
+PART_SETTINGS_6_cts   := PART_ROUTE PART_SDC PART_OUTPUT_BUFFER PART_PORT_CHAINS PART_CTS_BUFFERS PART_CTS_ROOT_BUFFER PART_CTS_SLEW \
+                         PART_SETUP_MARGIN PART_HOLD_MARGIN
 PART_SETTINGS_7_grt   := PART_ROUTE PART_SDC PART_CLOCK_LAYERS PART_GRT_ADJUSTMENT PART_SETUP_MARGIN \
                          PART_HOLD_MARGIN
 PART_SETTINGS_8_drt   := PART_ROUTE PART_SDC PART_CLOCK_LAYERS PART_DRT_ITERATIONS
@@ -108,13 +102,13 @@ PART_SETTINGS_11_final := PART_ROUTE PART_FINAL PART_SDC PART_PHYSICAL_CELLS
 
 PART_ROUTE_STAGES := 6_cts 7_grt 8_drt 9_fill 10_eco
 
-.PHONY: route-partition gds-partition signoff-partition port-chains-partition port-places-partition $(addprefix route-partition-,$(PART_ROUTE_STAGES))
+.PHONY: route-partition gds-partition signoff-partition port-chains-partition $(addprefix route-partition-,$(PART_ROUTE_STAGES))
 
 route-partition: $(PART_FINAL)/11_final.odb
 $(foreach stage,$(PART_ROUTE_STAGES),$(eval route-partition-$(stage): $(PART_ROUTE)/$(stage).odb))
 
 $(PART_ROUTE)/6_cts.sum: $(PART_PLACE)/5_dpl.odb $(PART_SDC) $(PART_FLOW)/6_cts.tcl $(PART_FLOW)/sram_clocks.tcl \
-                         $(PART_PORT_CHAINS) $(PART_FLOW)/port_clock.tcl scripts/port_registers.tcl $(PART_PORT_PLACES)
+                         $(PART_PORT_CHAINS)
 $(PART_ROUTE)/7_grt.sum: $(PART_ROUTE)/6_cts.odb $(PART_SDC) $(PART_FLOW)/7_grt.tcl
 $(PART_ROUTE)/8_drt.sum: $(PART_ROUTE)/7_grt.odb $(PART_SDC) $(PART_FLOW)/8_drt.tcl
 $(PART_ROUTE)/9_fill.sum: $(PART_ROUTE)/8_drt.odb $(PART_FLOW)/9_fill.tcl
@@ -160,14 +154,6 @@ port-chains-partition:
 	@test -f "$(PART_CHAIN_SOURCE)" || { echo "port chains: PART_CHAIN_SOURCE names no database"; exit 1; }
 	env PART_CHAIN_SOURCE=$(PART_CHAIN_SOURCE) PART_CHAIN_TABLE=$(PART_PORT_CHAINS) $(PNR) $(PART_FLOW)/port_chains.tcl \
 	    > $(PART_ROUTE)/port_chains.log 2>&1 || { tail -n 20 $(PART_ROUTE)/port_chains.log; exit 1; }
-
-# PORT PLACES TABLE
-# Made from release 1.0's routed partition, whose database PART_PLACE_SOURCE
-# names, and committed.
-port-places-partition:
-	@test -f "$(PART_PLACE_SOURCE)" || { echo "port places: PART_PLACE_SOURCE names no database"; exit 1; }
-	env PART_PLACE_SOURCE=$(PART_PLACE_SOURCE) PART_PLACE_TABLE=$(PART_PORT_PLACES) $(PNR) $(PART_FLOW)/port_places.tcl \
-	    > $(PART_ROUTE)/port_places.log 2>&1 || { tail -n 20 $(PART_ROUTE)/port_places.log; exit 1; }
 
 # GDS
 # The SRAMs have no layout and stay black boxes.
