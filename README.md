@@ -27,7 +27,8 @@ for `ttd_partition`, `palila_ttd` and `palila_ttd_eco1`, with the release
 bars, power goals included, and passed every own check but one: the view
 comparison, which fails and is listed under *Open items*. Release 1.2 is
 therefore **not signed off** as a whole; the release goes on with that miss
-listed, after three attempts (record *Release 1.2*). Its figures:
+listed, after four attempts (records *Release 1.2* and *Release 1.2
+design*). Its figures:
 
 | target | specification | measured (release run of f2fbd8b) | from |
 |---|---|---|---|
@@ -169,7 +170,7 @@ gives their versions and the step each one runs.
 | `flow/partition/`, `flow/top/` | layout stages, one script each, with a checkpoint after each |
 | `eco/`, `flow/eco1/` | release 1.1: patches of the RTL, bench, model and vectors, and the ECO's layout steps |
 | `budget/` | release 1.0's partition abstract and timing views, which the top is laid out against |
-| `scripts/` | our own checks: floorplan, scan shift, four-state, flat timing, clock, SLVT share, bench figures, gating, view comparison |
+| `scripts/` | our own checks: floorplan, scan shift, four-state, flat timing, clock, SLVT share, bench figures, gating, view comparison, and the port paths report |
 | `signoff/` | sign-off configurations, the specification's limits, and the pending list |
 | `doc/` | specification, interface notes, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -184,20 +185,26 @@ and so is not signed off as a whole, though sign-off passed every level:
 
 - The gated partition's timing views are not inside release 1.0's at every
   table entry. `make compare-views` fails at 25 of 34 pin groups, worst
-  +30.6 ps (setup of `spi_data` at SS), after three attempts: the budget's
-  pins (+176.9 ps), release 1.0's output buffers (+57.6 ps) and release
-  1.0's input buffer chains as well (+30.6 ps). The gated tree reaches the
-  port-facing registers later than release 1.0's, which raises hold at FF,
-  and hold buffers then cost setup at SS. Matching those registers' clock
-  arrival to release 1.0's was not tried. Both tops meet timing with the new
-  views at every corner (record *Release 1.2 design*).
+  +30.6 ps (setup of `spi_data` at SS), after three attempts on the port
+  cells: the budget's pins (+176.9 ps), release 1.0's output buffers
+  (+57.6 ps) and release 1.0's input buffer chains as well (+30.6 ps). A
+  fourth attempt (commit bcb5c36, reverted) put the port-facing registers on
+  a clock branch of their own at release 1.0's arrival, placed them and
+  their port cells as release 1.0 did, and left 20 of 34 groups outside,
+  worst +33.5 ps (`rdo_valid` early at FF). The clock is no longer the cause
+  there: what is left comes from the data paths that the gated netlist and
+  its repair built (the `rdo_valid` cone, the scan-out flops' loads, the
+  readout's input logic). `make port-paths` gives the cause of each group.
+  Both tops meet timing with release 1.2's views at every corner (record
+  *Release 1.2 design*).
 
 Known weaknesses of release 1.2:
 
 - Equivalence of the new partition with release 1.0's RTL is undecided
   (`make equivalence-release-1.0`, exit 2): the delay unit's stages now hold
-  between valid tags, so no register pairing exists. The locked bench stands
-  in for it.
+  between valid tags, so no register pairing exists. Unit by unit (`make
+  equivalence-units-1.0`), every unit but the delay unit is proved equal to
+  release 1.0's; the delay unit stays on the locked bench alone.
 - No bench run writes a subband while the ring turns. A first mutant draw
   found that a wrong arriving-entry index in the ring's write match goes
   unseen; the bench is locked, so the gap stays.
