@@ -399,10 +399,24 @@ gated netlist and its repair built:
 
 The attempt's partition passed sign-off's slack, electrical and power checks
 (``--only``, its own output folder): setup +24.8 ps, hold +9.0 ps, 12.17 mW,
-against release 1.2's +25.3 ps, +9.8 ps and 12.12 mW. Its tops were not
-rebuilt, and no flat timing was run with it. Because the comparison still
-fails, the attempt is not released, ``views-budget`` stays in the pending
-list, and release 1.2 stays the release. A fifth attempt would have to keep
+against release 1.2's +25.3 ps, +9.8 ps and 12.12 mW. The tops' layouts do
+not depend on the partition's, so the attempt was also timed flat in the
+ECO's top (func, the top's sign-off parasitics and the partition's own
+extraction from the flow, for both partitions alike):
+
+==========================  =======================  =======================
+flat timing, ECO's top      release 1.2              fourth attempt
+==========================  =======================  =======================
+setup, SS                   +1.6 ps, ``rsp_ready``   -21.2 ps, 18 misses
+hold, FF                    +10.2 ps                 +9.5 ps
+==========================  =======================  =======================
+
+Every miss of the attempt is ``rdo<i>_ready`` into ``u_readout.entry[1][50]``
+of each placement (-11.2 to -21.2 ps), the same path that the view
+comparison finds 27.4 ps slower at SS. Because the comparison still fails,
+and the attempt would also break the top's flat timing, it is not released,
+``views-budget`` stays in the pending list, and release 1.2 stays the
+release. A fifth attempt would have to keep
 the port-facing logic as release 1.0 built it: the output cones kept from
 restructuring, the scan ends' loads, and the readout's input logic.
 
@@ -421,10 +435,12 @@ pin moved from ``u_part5/g_lane[2].u_lane.coarse[5]`` at 516.1 ps to
 ``u_part4/u_subband_ring.weight[60]`` at 528.6 ps, so ``rsp_ready`` starts
 12.5 ps later against an unchanged capture.
 
-The fourth attempt moves only the 290 port-facing registers of the 4,586 in
-each partition, by -6 to +10 ps on average, so it would barely move that
-mean, and ``rsp_ready`` would stay near +2.8 ps. This was reasoned from the
-arrivals and not timed, since the attempt's tops were not built.
+The fourth attempt changes that start too. With the port-facing registers
+on their own branch, the gated tree is built without them and comes out
+shorter, and the reference pin moved from 529.8 ps to 521.9 ps (flat timing
+with the flow's partition parasitics, in which release 1.2 gives +1.6 ps).
+``rsp_ready`` then met by +9.5 ps, 7.9 ps better, with the same cells. The
+attempt is not released, so release 1.2's +2.8 ps stands.
 
 Equivalence by unit
 -------------------

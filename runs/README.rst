@@ -33,7 +33,7 @@ release 1.2 candidate, partition     0f492e5    GDS, sign-off   +25.3     0     
 release 1.2 candidate, ECO's top     0f492e5    ECO, sign-off   +12.5     0          +14.8           0         0          102.40 mW
 release 1.2, clean run, partition    f2fbd8b    GDS, release    +25.3     0          +9.8            0         0          12.12 mW, 51.9%
 release 1.2, clean run, ECO's top    f2fbd8b    ECO, release    +12.5     0          +14.8           0         0          102.40 mW
-fourth attempt, port clock branch    bcb5c36    GDS, --only     +24.8     0          +9.0            0         n/a        12.17 mW, +33.5 ps
+fourth attempt, port clock branch    bcb5c36    GDS, --only     +24.8     0          +9.0            0         n/a        +33.5, flat -21.2
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:

@@ -191,9 +191,10 @@ and so is not signed off as a whole, though sign-off passed every level:
   fourth attempt (commit bcb5c36, reverted) put the port-facing registers on
   a clock branch of their own at release 1.0's arrival, placed them and
   their port cells as release 1.0 did, and left 20 of 34 groups outside,
-  worst +33.5 ps (`rdo_valid` early at FF). The clock is no longer the cause
-  there: what is left comes from the data paths that the gated netlist and
-  its repair built (the `rdo_valid` cone, the scan-out flops' loads, the
+  worst +33.5 ps (`rdo_valid` early at FF), and its readout input path
+  missed flat setup in the ECO's top by 21.2 ps. The clock is no longer the
+  cause there: what is left comes from the data paths that the gated netlist
+  and its repair built (the `rdo_valid` cone, the scan-out flops' loads, the
   readout's input logic). `make port-paths` gives the cause of each group.
   Both tops meet timing with release 1.2's views at every corner (record
   *Release 1.2 design*).
