@@ -378,24 +378,27 @@ The registers and their arrivals in the attempt are in
 
 The clock is no longer the cause. The input-capturing registers are clocked
 no later than in release 1.0 at FF (mean change -1.0 ps) and later at SS (+9
-ps), which is the side that helps. Every input group is now within 5 ps, and
-six of nine are inside at SS. What is left comes from the data paths that the
+ps), which is the side that helps. Apart from the setup of ``rdo_ready``,
+every input group is now within 5 ps of the budget, and five of nine are
+inside at each corner. What is left comes from the data paths that the
 gated netlist and its repair built:
 
 - ``rdo_valid`` early at FF (+33.5 ps). The cone from ``rst_n_q`` and the
   readout's ``buffered`` flag lost two of its five cells to repair's
   restructuring, and is 26.5 ps faster than release 1.0's.
-- ``scan_out`` late at SS (+33.2 ps). The last flop of chain 3 drives a
-  heavier load than in release 1.0, so its clock-to-output time is 38.2 ps
-  longer.
+- ``scan_out`` late at SS (+33.2 ps). The last flop of chain 3 is release
+  1.0's flop in release 1.0's place, but 38.2 ps slower from clock to
+  output, so the difference lies in what its output drives.
 - ``rdo_ready`` setup at SS (+27.4 ps). The path into the readout entries
   has ten cells where release 1.0 had eight, 59.5 ps more.
 - ``rdo_data`` late at SS (+12.6 ps). The readout's ``buffered`` flag is
-  clocked 13.5 ps later than in release 1.0, and its fanout tree is built
-  differently.
+  clocked 13.5 ps later than in release 1.0 and is 10.8 ps slower from clock
+  to output, and its fanout tree has one cell fewer.
 - The outputs early at FF (+1.7 to +13.4 ps) and several inputs (+0.8 to
-  +4.7 ps). These follow clock-to-output times 3 to 6 ps shorter with the
-  sharper clock, and differences of a few ps at the extreme table entries.
+  +4.7 ps). The outputs follow clock-to-output times 3 to 6 ps shorter,
+  cells a few ps faster and port clocks up to 4 ps earlier at FF. The
+  inputs differ by a few ps at the extreme table entries (largest input or
+  clock slew).
 
 The attempt's partition passed sign-off's slack, electrical and power checks
 (``--only``, its own output folder): setup +24.8 ps, hold +9.0 ps, 12.17 mW,
