@@ -222,14 +222,15 @@ FF      hold   spi_valid   +11.82  spi_valid fall constraint, clock slew 0 ps, s
 
 Three causes stand out:
 
-- At FF, the gated tree clocks the input-capturing registers 4 to 13 ps later
+- At FF, the gated tree clocks the input-capturing registers 3 to 13 ps later
   than release 1.0's did (``scan_in[3]`` by 13.1 ps, behind the calibration
   word's gate). Hold at every input group rises by about as much.
 - Hold repair then added buffers behind the input chains (``rst_n`` 1 to 3
-  cells, ``spi_data[16]`` and ``scan_in[6]`` one more). Each costs 27 to
+  cells, ``spi_data[16]`` and ``scan_in[6]`` one more). They cost 27 to
   66 ps of setup at SS.
 - The output paths changed with the netlist. The readout's ``rdo_valid`` path
-  lost three cells (18.9 ps faster at FF). The clock-to-output times moved by
+  has low-Vt inverters where release 1.0 had two buffers, and is 18.9 ps
+  faster at FF. The clock-to-output times moved by
   4 to 15 ps with other loads and clock slews (``rdo_bank`` 13.2 ps faster
   at FF, ``spo_busy`` 14.5 ps slower at SS). ``rdo_data`` and ``scan_out``
   at SS add the later clock to that.
