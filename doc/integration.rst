@@ -353,7 +353,9 @@ What changes is inside the partition:
   at sign-off with the new ones. The new views are not inside release 1.0's
   at every table entry (the view comparison in ``make signoff`` fails, record
   *Release 1.2 design*), though the top meets timing with them at every
-  corner.
+  corner. The pin groups outside, with their cause, are listed in that
+  record. A fourth attempt, which clocked the port-facing registers as in
+  release 1.0, still left 20 of 34 groups outside and was not released.
 - Power. On the workload at TT the partition draws 12.12 mW against 25.42
   mW, and the block 102.4 mW against 208.8 mW, most of the saving in the
   SRAMs' clock pins, which now toggle only in the cycles that enable each

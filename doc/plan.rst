@@ -560,6 +560,8 @@ and its mutants run on the new RTL. The equivalence of the new partition
 with release 1.0's RTL, with the gates read as enables, is attempted by
 ``make equivalence-release-1.0``, which does not decide: the delay unit's
 stages now hold between valid tags, so their states differ from release
-1.0's while the outputs agree. The locked bench stands in for it. The gating check runs the workload on the
+1.0's while the outputs agree. ``make equivalence-units-1.0`` proves every
+unit but the delay unit equal to release 1.0's, one at a time. The locked
+bench stands in for the delay unit and for the whole. The gating check runs the workload on the
 final netlist of the partition and fails if any gate opens in a cycle in which
 the table above does not open it, or stays closed when it does.
