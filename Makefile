@@ -16,6 +16,7 @@ include flow/handoff/handoff.mk
 include flow/eco1/eco1.mk
 include flow/fast/fast.mk
 include flow/fast/checks.mk
+include flow/fast/spares.mk
 include flow/eco2/source.mk
 
 .PHONY: help

@@ -14,7 +14,14 @@ FAST_TOP_SDC    := constraints/palila_ttd_fast_func.sdc
 # paths that the RTL must fix show before any SLVT is spent on them.
 FAST_DONT_USE ?= *_ASAP7_75t_SL
 
-FAST_PART_VARS = SYN_PARTITION_OUT=$(FAST_PART_DIR)/synth SYN_PARTITION_SDC=$(FAST_PART_SDC) \
+# Spare cells, from release 2.1 on: about one group per 500 of the cells
+# that release 2.0's layouts hold (20,027 in the partition, 9,354 of the
+# top's own), spread by the placed logic. The layout scripts raise the count
+# to the 1% share and the floors where these fall short.
+FAST_PART_SPARES := PART_SPARE_GROUPS=40
+FAST_TOP_SPARES  := TOP_SPARE_GROUPS=19
+
+FAST_PART_VARS = $(FAST_PART_SPARES) SYN_PARTITION_OUT=$(FAST_PART_DIR)/synth SYN_PARTITION_SDC=$(FAST_PART_SDC) \
   SYN_DEFINES=$(FAST_DEFINE) PART_NETLIST=$(FAST_PART_DIR)/synth/ttd_partition.v PART_SDC=$(FAST_PART_SDC) \
   PART_PLACE=$(FAST_PART_DIR)/place PART_ROUTE=$(FAST_PART_DIR)/route PART_FINAL=$(FAST_PART_DIR)/final \
   PART_VIEWS=$(FAST_PART_DIR)/views PART_DONT_USE_MORE='$(FAST_DONT_USE)'
@@ -33,9 +40,15 @@ FAST_TOP_PART_LIB_FAST ?= $(FAST_PART_DIR)/views/ttd_partition_FF.lib
 # each return stops at a station half way. The repairs after placement had
 # merged scan enable groups, one ending with 37 loads behind a BUFx2 at
 # 333 ps, so groups within 60 um keep their buffers.
-FAST_TOP_LAYOUT = TOP_CHAIN_STATIONS=1 TOP_SCAN_HELD_UM=60
+#
+# Release 2.1's spares move the spine's cells a little, and the top's
+# routed setup slack then came out between -2.6 and +26 ps in the router's
+# extraction over the spare layouts that were tried, against +24.8 ps for
+# release 2.0. The repairs after the clock tree, after global routing and
+# on the routed top therefore work to a setup margin of 15 ps at the grade.
+FAST_TOP_LAYOUT = TOP_CHAIN_STATIONS=1 TOP_SCAN_HELD_UM=60 TOP_SETUP_MARGIN=15
 
-FAST_TOP_VARS = $(FAST_TOP_LAYOUT) SYN_TOP_OUT=$(FAST_TOP_DIR)/synth SYN_TOP_SDC=$(FAST_TOP_SDC) SYN_DEFINES=$(FAST_DEFINE) \
+FAST_TOP_VARS = $(FAST_TOP_LAYOUT) $(FAST_TOP_SPARES) SYN_TOP_OUT=$(FAST_TOP_DIR)/synth SYN_TOP_SDC=$(FAST_TOP_SDC) SYN_DEFINES=$(FAST_DEFINE) \
   SYN_TOP_RTL="$(ECO1_SYNTH_RTL)" TOP_NETLIST=$(FAST_TOP_DIR)/synth/palila_ttd.v TOP_SDC=$(FAST_TOP_SDC) \
   TOP_DIR=$(FAST_TOP_DIR)/place TOP_CTS_DIR=$(FAST_TOP_DIR)/cts TOP_ROUTE_DIR=$(FAST_TOP_DIR)/route \
   TOP_FINAL_DIR=$(FAST_TOP_DIR)/final TOP_PART_LEF=$(FAST_TOP_PART_LEF) TOP_PART_LIB=$(FAST_TOP_PART_LIB) \

@@ -10,6 +10,32 @@ set_dont_touch [get_nets [$scan_enable getName]]
 global_placement -timing_driven -routability_driven -density $::env(PART_GPL_DENSITY)
 unset_dont_touch [get_nets [$scan_enable getName]]
 
+# SPARE CELLS
+# Groups follow the placed logic, with the 1% share and one group in every
+# tile of the core that holds logic as floors. They go in before the chains,
+# which then take their flops.
+if {[info exists ::env(PART_SPARE_GROUPS)]} {
+    source [file join [file dirname [info script]] .. spares.tcl]
+    set core [$block getCoreArea]
+    set tile [ord::microns_to_dbu $::env(PART_SPARE_TILE_UM)]
+    set floors {}
+    for {set x [$core xMin]} {$x < [$core xMax]} {incr x $tile} {
+        for {set y [$core yMin]} {$y < [$core yMax]} {incr y $tile} {
+            lappend floors [list [list $x $y [expr {$x + $tile}] [expr {$y + $tile}]] {}]
+        }
+    }
+    set logic_count [llength [spare_logic_cells $block]]
+    set groups [expr {max($::env(PART_SPARE_GROUPS), int(ceil(0.01 * $logic_count / 13.0)))}]
+    set centres [spare_centres $block $groups $floors]
+    set lines [insert_spares $block $centres [[$block findBTerm clk] getNet] $scan_enable \
+        [ord::microns_to_dbu $::env(PART_SPARE_FLOP_UM)]]
+    set report [open $::env(PART_PLACE)/4_gpl.spares.rpt w]
+    puts $report "logic cells $logic_count, groups [llength $centres] ($groups by density)"
+    puts $report [join $lines \n]
+    close $report
+    puts "spare cells: [llength $centres] groups for $logic_count logic cells"
+}
+
 # SCAN CHAINS
 # The flops are cut into as many vertical strips as there are chains, with
 # equal counts. Each chain climbs the west half of its strip and comes down

@@ -10,6 +10,10 @@ repair_design
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+if {[info exists ::env(PART_SPARE_GROUPS)]} {
+    source [file join [file dirname [info script]] .. spares.tcl]
+    fix_spares $block
+}
 
 # SETUP
 # Clocks are still ideal here, so only setup is repaired. Hold waits for the

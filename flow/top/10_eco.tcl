@@ -37,9 +37,9 @@ detailed_route -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT)
 extract_parasitics -ext_model_file $rules -for_timing
 
 # REPAIR
-# Only a layout that misses setup or hold is changed. The repair routes and
-# extracts the nets that it touched.
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+# Only a layout that misses setup or hold, margins included, is changed. The
+# repair routes and extracts the nets that it touched.
+if {[worst_slack -max] < $::env(TOP_SETUP_MARGIN) || [worst_slack -min] < 0} {
   repair_routed_timing -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT)]

@@ -187,6 +187,71 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
   -density $::env(TOP_DENSITY)
 
+# SPARE CELLS
+# Groups follow the placed logic, so most stand in the west region, and
+# every 60 um of spine holds one as a floor, near the partitions' edge. No
+# group stands on the rows that the clock trunk, its root and its taps take
+# later, since a fixed spare there would push a trunk buffer off its place.
+if {[info exists ::env(TOP_SPARE_GROUPS)]} {
+  source [file join [file dirname [info script]] .. spares.tcl]
+  lassign [dict get $areas spine] spine_x1 spine_y1 spine_x2 spine_y2
+  set segment [um $::env(TOP_SPARE_SPINE_UM)]
+  set floor_y [expr {$spine_y2 - [um $::env(TOP_SPARE_SPINE_OFFSET_UM)]}]
+  # A floor group goes to its segment's middle, or as far from the station's
+  # registers as its segment allows where that is within a flop's reach.
+  # Spare flops in the spine changed the station's chains and its clock
+  # tap's sinks, and each time a few spine nets came out some 400 ps slow
+  # after global routing.
+  set reach [um $::env(TOP_SPARE_FLOP_UM)]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && [$master isSequential] && [lindex [spare_centre $inst] 0] > $spine_x1} {
+      lappend registers [lindex [spare_centre $inst] 0]
+    }
+  }
+  set floors {}
+  for {set x $spine_x1} {$x < $spine_x2} {incr x $segment} {
+    set x2 [expr {min($x + $segment, $spine_x2)}]
+    set point_x [expr {($x + $x2) / 2}]
+    foreach register_x $registers {
+      if {abs($point_x - $register_x) <= $reach} {
+        set point_x [expr {$point_x < $register_x ? max($x, $register_x - $reach - [um 1]) \
+                                                  : min($x2 - 1, $register_x + $reach + [um 1])}]
+      }
+    }
+    lappend floors [list [list $x $spine_y1 $x2 $spine_y2] [list $point_x $floor_y]]
+  }
+  set logic_count [llength [spare_logic_cells $block]]
+  set groups [expr {max($::env(TOP_SPARE_GROUPS), int(ceil(0.01 * $logic_count / 13.0)))}]
+  set centres [spare_centres $block $groups $floors]
+
+  set trunk_y [expr {($spine_y1 + $spine_y2) / 2}]
+  set margin [um $::env(TOP_SPARE_TRUNK_MARGIN_UM)]
+  set bands {}
+  foreach offset [list 0 $::env(TOP_TRUNK_ROOT_OFFSET_UM) $::env(TOP_TAP_OFFSET_UM)] {
+    set y [expr {$trunk_y + [um $offset]}]
+    lappend bands [list [expr {$y - $margin}] [expr {$y + $margin}]]
+  }
+  set centres [lmap centre $centres {
+    lassign $centre x y
+    foreach band $bands {
+      lassign $band low high
+      if {$y > $low && $y < $high} {
+        set y [expr {$y - $low < $high - $y ? $low : $high}]
+      }
+    }
+    list $x $y
+  }]
+  set lines [insert_spares $block $centres [[$block findBTerm clk] getNet] $scan_enable \
+    [um $::env(TOP_SPARE_FLOP_UM)]]
+  set report [open $::top_dir/4_gpl.spares.rpt w]
+  puts $report "logic cells $logic_count, groups [llength $centres] ($groups by density)"
+  puts $report [join $lines \n]
+  close $report
+  puts "spare cells: [llength $centres] groups for $logic_count logic cells"
+}
+
 # SCAN CHAINS
 # Chain c runs from scan_in[c] through partitions 0 to 7 as the RTL wires
 # them, and from partition 7 through the top's own flops and a port buffer

@@ -7,6 +7,10 @@ set reports $::top_dir/5_dpl
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+if {[info exists ::env(TOP_SPARE_GROUPS)]} {
+  source [file join [file dirname [info script]] .. spares.tcl]
+  fix_spares $block
+}
 
 # SETUP
 # Clocks are ideal until the tree is built, so only setup is repaired here.

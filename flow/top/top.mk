@@ -40,6 +40,19 @@ TOP_CHAIN_STATIONS   := 0
 TOP_MAX_FANOUT       := 16
 TOP_NORTH_BUFFER     := BUFx3_ASAP7_75t_L
 
+# Spare cells are placed only where TOP_SPARE_GROUPS is set. Spine groups
+# stand 14 um below the partitions' edge, in the spine's southern rows, away
+# from the rows under the partitions' pins, where global routing is
+# tightest. None stands within 1.5 um of the rows of the clock trunk, its
+# root and its taps.
+TOP_SPARE_GROUPS          ?=
+TOP_SPARE_SPINE_UM        := 60
+TOP_SPARE_SPINE_OFFSET_UM := 14
+TOP_SPARE_TRUNK_MARGIN_UM := 1.5
+TOP_SPARE_FLOP_UM         := 50
+TOP_SPARE_SETTINGS := $(if $(TOP_SPARE_GROUPS),TOP_SPARE_GROUPS TOP_SPARE_SPINE_UM TOP_SPARE_SPINE_OFFSET_UM \
+  TOP_SPARE_TRUNK_MARGIN_UM TOP_SPARE_FLOP_UM TOP_TRUNK_ROOT_OFFSET_UM TOP_TAP_OFFSET_UM)
+
 # STAGE INPUTS
 # A stage runs again only when the content of its input files or the value
 # of its settings changes. Each stage depends on a stamp of checksums and
@@ -53,13 +66,13 @@ TOP_COMMON_SETTINGS := TOP_PLATFORM TOP_VTS TOP_DONT_USE TOP_PART_CELL TOP_SIGNA
 TOP_FILES_1_floorplan := $(TOP_NETLIST) flow/top/1_floorplan.tcl
 TOP_FILES_2_pdn       := $(TOP_DIR)/1_floorplan.odb flow/top/2_pdn.tcl
 TOP_FILES_3_scan      := $(TOP_DIR)/2_pdn.odb flow/top/3_scan.tcl
-TOP_FILES_4_gpl       := $(TOP_DIR)/3_scan.odb flow/top/4_gpl.tcl
-TOP_FILES_5_dpl       := $(TOP_DIR)/4_gpl.odb flow/top/5_dpl.tcl
+TOP_FILES_4_gpl       := $(TOP_DIR)/3_scan.odb flow/top/4_gpl.tcl flow/spares.tcl
+TOP_FILES_5_dpl       := $(TOP_DIR)/4_gpl.odb flow/top/5_dpl.tcl flow/spares.tcl
 
 TOP_SETTINGS_1_floorplan := TOP_SITE TOP_EDGE_UM TOP_WEST_UM TOP_SPINE_UM TOP_CHANNEL_UM \
   TOP_TAP_CELL TOP_TAP_DISTANCE_UM TOP_WEST_PIN_LAYER TOP_NORTH_PIN_LAYER TOP_NORTH_ROWS
 TOP_SETTINGS_4_gpl := TOP_DENSITY TOP_CHAINS TOP_SCAN_FANOUT TOP_SCAN_BUFFER TOP_SCAN_HELD_UM TOP_CHAIN_STATIONS \
-  TOP_MAX_FANOUT TOP_NORTH_BUFFER TOP_PORT_BUFFER
+  TOP_MAX_FANOUT TOP_NORTH_BUFFER TOP_PORT_BUFFER $(TOP_SPARE_SETTINGS)
 
 export TOP_DIR TOP_NETLIST TOP_SDC TOP_PART_LEF TOP_PART_LIB $(TOP_COMMON_SETTINGS) \
   $(TOP_SETTINGS_1_floorplan) $(TOP_SETTINGS_4_gpl)
