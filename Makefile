@@ -18,6 +18,7 @@ include flow/fast/fast.mk
 include flow/fast/checks.mk
 include flow/fast/spares.mk
 include flow/eco2/source.mk
+include flow/eco2/gds_layers.mk
 
 .PHONY: help
 help:

@@ -8,9 +8,9 @@ CHK_FAST_DIR := $(BUILD)/checks/fast
         check-partition-abstract-fast sram-clocks-bad-input-fast own-checks-fast-all
 
 # FLAT TIMING, CLOCKS, SLVT, FLOORPLAN AND BENCH FIGURES
-# The grade's bench runs at six lanes only. Its refresh is held to
-# 2048 / 6 + 64 cycles, which is the grade's limit of 405, and its strobe to
-# 6 cycles. No four-lane run is made at the grade.
+# The grade's bench runs at six lanes. Its refresh is held to 2048 / 6 + 64
+# cycles, which is the grade's limit of 405, and its strobe to 6 cycles. The
+# four-lane refresh is measured by make test-lanes4-fast below.
 # The bench logs must be newer than the RTL, the bench and the ECO's patches
 # that the patched copy is made of. The copy itself is made again whenever
 # any copied file changes, so its dates say nothing of the design.
@@ -84,14 +84,59 @@ check-partition-abstract-fast:
 sram-clocks-bad-input-fast:
 	@$(MAKE) --no-print-directory sram-clocks-bad-input $(FAST_PART_VARS) PART_SRAM_CLOCKS_PREREQUISITES=
 
+# FOUR LANES
+# The patched copy's own four-lane workload run, at the grade's period, in a
+# folder of its own. That run passes no defines to Verilator, so the grade's
+# define is added to its command and then looked for in Verilator's record
+# of the command. The bench applies 2048 / 4 + 64 cycles, the specification's
+# 576, and the figure is held to it here as well.
+FAST_LANES4_DIR   := $(BUILD)/bench_fast_lanes4
+FAST_LANES4_LOG   := $(FAST_LANES4_DIR)/workload.log
+FAST_LANES4_LIMIT := 576
+
+.PHONY: test-lanes4-fast test-lanes4-fast-bad-input
+
+fast_lanes4_figure = figure=$$(awk '$$1 == "FIGURE" && $$2 == "refresh_cycles" { print $$3 }' $(1)); \
+  case "$$figure" in \
+    ''|*[!0-9]*) echo "FAILED four lanes at the grade: no FIGURE refresh_cycles in $(1)"; exit 1;; \
+  esac; \
+  if [ $$figure -gt $(2) ]; then echo "FAILED four lanes at the grade: refresh $$figure cycles, limit $(2)"; exit 1; fi; \
+  echo "four lanes at the grade: refresh $$figure cycles, limit $(2)"
+
+test-lanes4-fast: eco1-source
+	@$(MAKE) --no-print-directory -C $(ECO1_SRC) test-lanes4 BUILD=build LANES4_DIR=$(abspath $(FAST_LANES4_DIR)) \
+	    BENCH_PERIOD=+period_ns=$(FAST_PERIOD_NS) BENCH_VERILATOR='$(BENCH_VERILATOR) -D$(FAST_DEFINE)'
+	@grep -q -e '-D$(FAST_DEFINE) ' $(FAST_LANES4_DIR)/verilator/V$(BENCH_TOP)__verFiles.dat \
+	  || (echo "FAILED four lanes at the grade: $(FAST_DEFINE) not on the Verilator command"; exit 1)
+	@grep -q 'refresh limit $(FAST_LANES4_LIMIT) cycles at 4 lanes' $(FAST_LANES4_LOG) \
+	  || (echo "FAILED four lanes at the grade: the bench did not apply $(FAST_LANES4_LIMIT) cycles at 4 lanes"; exit 1)
+	@$(call fast_lanes4_figure,$(FAST_LANES4_LOG),$(FAST_LANES4_LIMIT))
+
+# The figure check must fail on a limit one cycle below the run's figure, and
+# on the log without its figure.
+test-lanes4-fast-bad-input:
+	@test -f $(FAST_LANES4_LOG) || (echo "FAILED: no $(FAST_LANES4_LOG), run make test-lanes4-fast first"; exit 1)
+	@mkdir -p $(FAST_LANES4_DIR)/bad
+	@low=$$(awk '$$1 == "FIGURE" && $$2 == "refresh_cycles" { print $$3 - 1 }' $(FAST_LANES4_LOG)); \
+	[ -n "$$low" ] || { echo "FAILED: no FIGURE refresh_cycles in $(FAST_LANES4_LOG)"; exit 1; }; \
+	( $(call fast_lanes4_figure,$(FAST_LANES4_LOG),$$low) ) > $(FAST_LANES4_DIR)/bad/low_limit.log 2>&1; \
+	status=$$?; cat $(FAST_LANES4_DIR)/bad/low_limit.log; \
+	[ $$status -ne 0 ] || { echo "the four-lane check passed a limit below its figure"; exit 1; }
+	@grep -v '^FIGURE refresh_cycles ' $(FAST_LANES4_LOG) > $(FAST_LANES4_DIR)/bad/no_figure.log
+	@( $(call fast_lanes4_figure,$(FAST_LANES4_DIR)/bad/no_figure.log,$(FAST_LANES4_LIMIT)) ) \
+	  > $(FAST_LANES4_DIR)/bad/no_figure.txt 2>&1; status=$$?; cat $(FAST_LANES4_DIR)/bad/no_figure.txt; \
+	[ $$status -ne 0 ] || { echo "the four-lane check passed a log without its figure"; exit 1; }
+	@echo "the four-lane check fails on both bad inputs"
+
 # SIGN-OFF STEPS
 # The grade's steps in the order of SIGNOFF_STEPS. own-checks-fast-all runs
 # those that do not run the sign-off command or the bench, and fails if any
 # of them failed.
-FAST_SIGNOFF_STEPS := test-fast four-state-fast signoff-partition-fast check-partition-abstract-fast \
-                      sram-clocks-bad-input-fast gating-check-fast gating-check-fast-bad-input signoff-top-fast \
-                      check-floorplan-placed-fast own-checks-fast scan-shift-fast own-checks-fast-bad-input
-FAST_OWN_STEPS     := $(filter-out test-fast signoff-%,$(FAST_SIGNOFF_STEPS))
+FAST_SIGNOFF_STEPS := test-fast test-lanes4-fast test-lanes4-fast-bad-input four-state-fast signoff-partition-fast \
+                      check-partition-abstract-fast sram-clocks-bad-input-fast gating-check-fast gating-check-fast-bad-input \
+                      signoff-top-fast check-floorplan-placed-fast own-checks-fast scan-shift-fast own-checks-fast-bad-input \
+                      spares-fast spares-fast-bad-input spares-power-fast
+FAST_OWN_STEPS     := $(filter-out test-% signoff-%,$(FAST_SIGNOFF_STEPS))
 
 own-checks-fast-all:
 	@status=0; for step in $(FAST_OWN_STEPS); do \

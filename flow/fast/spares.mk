@@ -39,3 +39,21 @@ spares-fast-bad-input:
 	status=$$?; cat $(SPARES_DIR)/bad_input/missing.log; \
 	if [ $$status -ne 2 ]; then echo "spares: passed a missing DEF (exit $$status)"; exit 1; fi
 	@echo "spares: the check fails on all three bad inputs"
+
+# SPARE POWER
+# Leakage and clock power of the spares at TT, for the record.
+spare_power = env SPARE_POWER_LEFS='$(1)' SPARE_POWER_LIBS='$(2)' SPARE_POWER_DEF=$(3) SPARE_POWER_SPEF=$(4) \
+  SPARE_POWER_SDC=$(5) SPARE_POWER_REPORT=$(SPARES_DIR)/$(6) $(PNR) flow/fast/spare_power.tcl \
+  > $(SPARES_DIR)/$(6).log 2>&1 || { tail -n 20 $(SPARES_DIR)/$(6).log; exit 1; }
+
+SPARES_RAM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeram_256x64.lef)
+SPARES_RAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_128x64.lib fakeram_256x64.lib)
+SPARES_PART     := $(FAST_PART_DIR)/final/ttd_partition
+SPARES_TOP      := $(FAST_TOP_DIR)/final/palila_ttd
+
+.PHONY: spares-power-fast
+spares-power-fast:
+	@mkdir -p $(SPARES_DIR)
+	$(call spare_power,$(SPARES_RAM_LEFS),$(SPARES_RAM_LIBS),$(SPARES_PART).def,$(SPARES_PART).spef,$(FAST_PART_SDC),partition_power)
+	$(call spare_power,$(FAST_PART_DIR)/views/ttd_partition.lef,$(FAST_PART_DIR)/views/ttd_partition_TT.lib,$(SPARES_TOP).def,$(SPARES_TOP).spef,$(FAST_TOP_SDC),top_power)
+	@for level in partition top; do echo "$$level:"; grep -E '^Total' $(SPARES_DIR)/$${level}_power.cells $(SPARES_DIR)/$${level}_power.level; done
