@@ -67,15 +67,15 @@ ttd_partition_fast,bench_power_from_ns,5213
 ttd_partition_fast,bench_power_to_ns,11011
 ttd_partition_fast,bench_refresh_cycles,375
 ttd_partition_fast,bench_strobe_cycles,4
-ttd_partition_fast,cell_area_um2,3456.19
+ttd_partition_fast,cell_area_um2,3523.01
 ttd_partition_fast,core_area_um2,10480.8
 ttd_partition_fast,die_area_um2,11010.8
 ttd_partition_fast,excepted_endpoints,0
 ttd_partition_fast,exceptions,2
-ttd_partition_fast,hold_slack_ns,0.010206
+ttd_partition_fast,hold_slack_ns,0.009543
 ttd_partition_fast,period_ns,0.714286
-ttd_partition_fast,power_mw,14.4235
-ttd_partition_fast,setup_slack_ns,0.016876
+ttd_partition_fast,power_mw,14.7887
+ttd_partition_fast,setup_slack_ns,0.029363
 ttd_partition_fast,synth_cells,17598
-ttd_partition_fast,timed_endpoints,21660
-ttd_partition_fast,wire_length_um,100709
+ttd_partition_fast,timed_endpoints,21744
+ttd_partition_fast,wire_length_um,101480
