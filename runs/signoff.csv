@@ -35,18 +35,18 @@ palila_ttd_fast,bench_power_from_ns,5213
 palila_ttd_fast,bench_power_to_ns,11011
 palila_ttd_fast,bench_refresh_cycles,375
 palila_ttd_fast,bench_strobe_cycles,4
-palila_ttd_fast,cell_area_um2,1404.08
+palila_ttd_fast,cell_area_um2,1541.11
 palila_ttd_fast,core_area_um2,116960
 palila_ttd_fast,die_area_um2,119230
 palila_ttd_fast,excepted_endpoints,0
 palila_ttd_fast,exceptions,2
-palila_ttd_fast,hold_slack_ns,0.013131
+palila_ttd_fast,hold_slack_ns,0.014829
 palila_ttd_fast,period_ns,0.714286
-palila_ttd_fast,power_mw,122.358
-palila_ttd_fast,setup_slack_ns,0.019902
+palila_ttd_fast,power_mw,125.523
+palila_ttd_fast,setup_slack_ns,0.016034
 palila_ttd_fast,synth_cells,4807
-palila_ttd_fast,timed_endpoints,7860
-palila_ttd_fast,wire_length_um,199475
+palila_ttd_fast,timed_endpoints,7900
+palila_ttd_fast,wire_length_um,198443
 ttd_partition,bench_power_from_ns,6089
 ttd_partition,bench_power_to_ns,12841
 ttd_partition,bench_refresh_cycles,373
