@@ -19,6 +19,8 @@ include flow/fast/checks.mk
 include flow/fast/spares.mk
 include flow/eco2/source.mk
 include flow/eco2/gds_layers.mk
+include flow/eco2/eco2.mk
+include flow/eco2/checks.mk
 
 .PHONY: help
 help:

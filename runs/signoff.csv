@@ -47,6 +47,22 @@ palila_ttd_fast,setup_slack_ns,0.016034
 palila_ttd_fast,synth_cells,4807
 palila_ttd_fast,timed_endpoints,7900
 palila_ttd_fast,wire_length_um,198443
+palila_ttd_fast_eco2,bench_power_from_ns,5213
+palila_ttd_fast_eco2,bench_power_to_ns,11011
+palila_ttd_fast_eco2,bench_refresh_cycles,375
+palila_ttd_fast_eco2,bench_strobe_cycles,4
+palila_ttd_fast_eco2,cell_area_um2,1541.11
+palila_ttd_fast_eco2,core_area_um2,116960
+palila_ttd_fast_eco2,die_area_um2,119230
+palila_ttd_fast_eco2,excepted_endpoints,0
+palila_ttd_fast_eco2,exceptions,2
+palila_ttd_fast_eco2,hold_slack_ns,0.014832
+palila_ttd_fast_eco2,period_ns,0.714286
+palila_ttd_fast_eco2,power_mw,125.525
+palila_ttd_fast_eco2,setup_slack_ns,0.016034
+palila_ttd_fast_eco2,synth_cells,4750
+palila_ttd_fast_eco2,timed_endpoints,7900
+palila_ttd_fast_eco2,wire_length_um,199078
 ttd_partition,bench_power_from_ns,6089
 ttd_partition,bench_power_to_ns,12841
 ttd_partition,bench_refresh_cycles,373
