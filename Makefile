@@ -21,13 +21,14 @@ include flow/eco2/source.mk
 include flow/eco2/gds_layers.mk
 include flow/eco2/eco2.mk
 include flow/eco2/checks.mk
+include flow/eco2/handoff.mk
 
 .PHONY: help
 help:
 	@echo "make test        bench runs on the RTL"
 	@echo "make synth       netlists of both levels"
 	@echo "make place-partition place-top   both levels through detailed placement"
-	@echo "make signoff     every level to GDS, then the sign-off command"
+	@echo "make signoff     every level to GDS, ECO 2 included, then the sign-off command"
 	@echo "make signoff-partition-fast signoff-top-fast   the 1.4 GHz grade's levels to GDS, then the sign-off command"
 	@echo "make handoff     hand-off views of both levels in build/handoff"
 	@echo "make gating-check  clock-gate shares and gating intent on the partition's netlist"
@@ -47,15 +48,16 @@ SIGNOFF_STEPS := test test-lanes4 four-state signoff-partition check-partition-a
                  check-release-1.2 check-release-1.2-bad-input
 
 # The 1.2 GHz levels and the 1.4 GHz grade build side by side, each grade's
-# steps in order and in a log of its own. The ECO's patched sources, which
-# both read, are made first.
+# steps in order and in a log of its own. The grade's log ends with ECO 2,
+# which starts from the grade's routed top. The ECO's patched sources, which
+# both grades read, are made first.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff signoff-steps
 signoff: eco1-source
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_LIST='$(SIGNOFF_STEPS)' > $(SIGNOFF_LOGS)/1.2.log 2>&1 & \
-	$(MAKE) --no-print-directory signoff-steps SIGNOFF_LIST='$(FAST_SIGNOFF_STEPS)' > $(SIGNOFF_LOGS)/1.4.log 2>&1; \
+	$(MAKE) --no-print-directory signoff-steps SIGNOFF_LIST='$(FAST_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS)' > $(SIGNOFF_LOGS)/1.4.log 2>&1; \
 	fast=$$?; wait $$!; slow=$$?; \
 	for grade in 1.2 1.4; do echo "grade $$grade:"; grep '^=== ' $(SIGNOFF_LOGS)/$$grade.log; done; \
 	echo "logs in $(SIGNOFF_LOGS)"; [ $$slow -eq 0 ] && [ $$fast -eq 0 ]

@@ -9,8 +9,9 @@ change was reviewed in the same way. Release 1.1, which adds the beam entries
 to the status word as an ECO of the released top, got the same review as the
 plan and added DR-8 to DR-12. Release 1.2, the low-power partition, added
 DR-13 to DR-19 in the same way, and release 2.0, the 1.4 GHz grade, added
-DR-20 to DR-24. Each row gives the failing case, its severity,
-the fix or the reason for none, and the test or run that covers it.
+DR-20 to DR-24. Releases 2.1 and 2.2, the spare cells and the first change in
+metal alone, added DR-25 to DR-29. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
 
 =====  ===========================================  ========  ===============================================  ==============================================
 id     failing case                                 severity  fix                                              covered by
@@ -139,6 +140,47 @@ DR-24  The lock adds the grade's two limits files   low       An older release i
        and release 1.1's bench and vector patches.            are taken from main into its checkout. No older  the files added.
        Older release commits lack some of them, so            configuration reads them, and its own locked
        their sign-off fails the lock check.                   files are unchanged.
+DR-25  ECO 1's make rule applies every patch in     high      ECO 2's patches are in ``eco2/``, written        ``check-release-1.2``, and the locked bench on
+       ``eco/`` to one copy, which builds both                against the sources with release 1.1's patches   release 2.1's netlists, in make signoff.
+       ``palila_ttd_eco1``, held to release 1.2 by            applied. Make applies them after release 1.1's
+       sha256, and the grade's top. A patch of                to a copy of their own, which only
+       ECO 2 there puts the clear into                        ``palila_ttd_fast_eco2`` and its bench use.
+       release 2.1, so the locked bench fails
+       after its first ``STATUS`` and ECO 2's
+       equivalence has nothing to prove. A patch
+       against the plain sources does not apply
+       after release 1.1's, which rewrite the same
+       lines.
+DR-26  The frozen check's clock tree is the tree's  high      Only the changed nets are routed, and every      The ECO level's frozen check, the clock
+       cells, places and sinks, never its wires.              other net is held as special wiring from         compare in ``own-checks-eco2``, and
+       ECO 1's detailed route rerouted 471 nets               release 2.1's DEF. The frozen layers hold every  ``gds-layers-eco2``, the layer-by-layer
+       for 112 changed ones, and the top's trunk              layer that the changed nets don't use, and       comparison of the GDS of 2.1 and 2.2.
+       is balanced by hand (1.8 um of asymmetry               ECO 1's clock compare is kept (every partition
+       cost 7 ps). An ECO route that moves trunk              ``clk`` pin and the top's mean arrival within
+       wires shifts the partition ``clk`` pins                2 ps).
+       while every frozen item passes, and the
+       changed masks are whatever the router left.
+DR-27  The clear needs a decode of its own for a    high      Groups follow the logic, about one per 500       The record's spare count per region and the
+       ``STATUS`` load, because the load enable is            logic cells by density, so the west end and the  largest distance from a logic cell to a group,
+       shared with the beam and subband reads,                decoder area hold most of the top's groups, and  the rehearsal's timing, and the ECO level's
+       then seven AND terms with the inverted                 the mix gains a non-inverting AND and OR.        sign-off timing and flat timing
+       clear and a multiplexer on bit 0, about 22             ECO 2's spare assignment is rehearsed on         (``make eco2-rehearsal``,
+       mostly inverting cells. One group per 60 um            release 2.1's placed top and timed at SS before  ``own-checks-eco2``).
+       gave the 24 um west region two groups. The             release 2.1's release run.
+       rest lay about 140 um away on drive-1
+       spares, about 100 ps a leg at SS.
+DR-28  The scan shift check fails when the netlist  high      The spare flop is a scan flop with D tied low,   ``scan-shift-fast`` through every chain of
+       holds more flops than its chains, and the              its clock on the tree and its scan enable on     both levels, and
+       placed floorplan check fails on a plain                the tree of ``scan_en``, stitched into a chain   ``check-floorplan-placed-fast``, on
+       flop, a scan flop on no chain, or a scan               by location. A group with no other clock sink    release 2.1's layouts.
+       enable not driven from ``scan_en``. Spare              within 50 um has no flop.
+       flops with no scan connection fail all
+       three at both levels.
+DR-29  About 7,950 um2 of the partition's           high      The count follows the logic, about one group     The record's spare count and share at each
+       10,481 um2 core is cell area. One group per            per 500 logic cells (about 40 groups), with 1%   level, and the partition utilization that
+       30 um x 30 um gives about 9 groups, some               of the cells as a floor and the area grid as a   ``check-top-floorplan`` reports on the grade's
+       108 cells of the first mix, 0.54% of 20,027            second floor, within the 54% +- 3% utilization.  top in ``own-checks-fast``.
+       cells.
 =====  ===========================================  ========  ===============================================  ==============================================
 
 Checked and found sound: the refresh length at two to six lanes (about 1,048,

@@ -480,3 +480,59 @@ Release 2.0 is commit ca2b589. Its release run rebuilt the grade's layouts
 byte for byte equal to those of the candidate run of 51c52d0, so the
 figures here, from that candidate run (run record *1.4 GHz grade: layout,
 rebudget and sign-off*), are the release's (run record *Release 2.0*).
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 is the 1.4 GHz grade laid out again with spare cells in both
+levels, as the base for changes in metal alone. Its function, pins,
+outlines, abstracts, port budgets, clock trunk and bump plan are release
+2.0's, and it drops into the same place on the chip. Its partition abstract
+still equals release 1.0's apart from its first line.
+
+Each spare group holds 14 RVT cells with a tie cell of its own: two
+inverters, two NAND2, two NOR2, an AND2, an OR2, an AOI22, an OAI22, an
+XOR2, a BUFx4 and a scan flip-flop, named ``spare_<group>_<cell>``. Gate
+inputs are tied low and outputs are open. The spare flops are scan flops on
+the clock tree and in the scan chains, so chain lengths differ from release
+2.0's, and a tester should take them from release 2.1's netlists.
+
+==============================  ==================  ==================
+figure                          partition           top, own cells
+==============================  ==================  ==================
+groups                          42                  33 (18 west, 15 spine)
+spare cells                     588 (2.86%)         449 (4.59%)
+spare flops                     42                  20
+spare power, TT                 0.10 mW             0.05 mW
+==============================  ==================  ==================
+
+The figures are those of the candidate run (run record *Spare cells and
+ECO 2*). Timing, clock and power at the release run are in the run record
+*Release 2.1*.
+
+Release 2.2: ECO 2, in metal alone
+----------------------------------
+
+Release 2.2 is release 2.1's top, ``palila_ttd_fast_eco2``, changed with
+its spare cells and wiring alone: the dropped count in bits 15:8 of the
+status word counts since the last ``STATUS`` answered ``OK`` instead of
+since reset (Palila-TTD interface notes, *Command packets*). Nothing changes at
+the pins: the ECO's abstract equals release 2.1's, which ``make handoff``
+checks, and the partition is release 2.1's.
+
+Every cell of release 2.1, fill included, keeps its master, place and
+orientation. The change uses 20 spare gates of 12 groups in the west end,
+and only the 52 nets whose pins changed are routed again, on M2 to M4.
+Compared layer by layer with release 2.1's GDS, the ECO changes six masks
+and leaves every base layer as it was:
+
+=======================  ==============================================
+layers                   ECO 2
+=======================  ==============================================
+changed                  V1, M2, V2, M3, V3, M4
+unchanged                every base layer (M1 included), V4 to M9
+=======================  ==============================================
+
+The clock tree's cells, places and wires are release 2.1's. ``make
+handoff`` puts the ECO's top beside the grade's, in
+``palila_ttd_2.2/``: its GDS, netlists, parasitics and constraints.

@@ -4,7 +4,7 @@ Palila-TTD interface
 These notes give what is seen at the ports of ``palila_ttd`` and of its
 partition ``ttd_partition``. Cycle ``n`` ends with rising edge ``n`` of ``clk``.
 A transfer on a valid/ready link happens at an edge where both are high.
-Number formats and word layouts are in the specification (``doc/plan.rst``).
+Number formats and word layouts are in *Palila-TTD specification*.
 
 Top ports
 ---------
@@ -108,7 +108,10 @@ bits   field                reset  release  meaning
 1      ``streaming``        0      1.0      the partitions stream the shadow bank
 2      ``active_bank``      0      1.0      the top's copy of the active bank (0 is bank A)
 7:3    zero                 0      1.0
-15:8   ``dropped_strobes``  0      1.0      number of dropped strobes, saturating at 255
+15:8   ``dropped_strobes``  0      1.0      dropped strobes since reset, saturating at 255
+                                            (release 2.1 and earlier)
+15:8   ``dropped_strobes``  0      2.2      dropped strobes since the last ``STATUS`` answered
+                                            ``OK``, saturating at 255
 19:16  ``active_entry``     0      1.1      beam entry of the codes in the active bank
 20     ``active_valid``     0      1.1      set at the first switch after reset, when the active
                                             bank starts to hold a complete beam
@@ -121,6 +124,12 @@ Release 1.0 reads bits 27:16 as zero. The edges at which the entry fields
 change are given under *Refresh, streams and the switch*. Because reset clears
 no SRAM, the active bank may still hold codes from before a reset while
 ``active_valid`` is low.
+
+Only the ECO level ``palila_ttd_fast_eco2`` is release 2.2, and every other
+level keeps the dropped count from reset. The edge at which the release 2.2
+count restarts, and how a strobe dropped at that edge is counted, are given
+in the specification, section *Change 5 (release 2.2): dropped strobes since
+the last status read*.
 
 Handshake and blocking. ``cmd_ready`` is high only while the decoder waits for
 a header or a payload word. After the last word of a packet it is low until the

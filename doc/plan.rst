@@ -12,7 +12,7 @@ active by the beam-switch strobe.
 The block is built in ASAP7 at 1.2 GHz. It holds eight placements of one
 hardened partition, ``ttd_partition``, with 128 elements each, and the top
 logic of ``palila_ttd`` on a south spine and at the west end. Ports and
-registers, with their timing, are in the interface notes (``doc/interface.rst``).
+registers, with their timing, are in *Palila-TTD interface*.
 
 Levels
 ------
@@ -788,3 +788,282 @@ three settings of its own, all off at 1.2 GHz:
 The partition's outline is release 1.0's, sized for 54% at RTL freeze. The
 grade's stages add about 700 flip-flops to release 1.2's netlist, and the
 floorplan checks hold the grade's partition to 54% +- 3% (release 1.2: 50%).
+
+Change 4 (release 2.1): spare cells
+-----------------------------------
+
+A block that is built again and again changes after its masks are made, and
+the cheapest change is one in metal alone, made with cells that the base
+layers already hold. Release 2.0 has no such cells. Release 2.1 is therefore
+the 1.4 GHz grade laid out again with spare cells in both levels, as a new
+base for metal-only changes. Its RTL, constraints, port budgets, clock,
+modes, ports, pins, port prefixes and outlines are those of release 2.0, and
+every target of the grade holds as it stands (period, port budgets,
+insertion, skew, SLVT, IR drop, the power goals of 17.5 and 150 mW,
+utilization, a refresh of at most 405 cycles at six lanes, and a strobe of
+exactly 4 cycles). The 1.2 GHz levels are not laid out again, and ``make
+check-release-1.2`` still holds their netlists and DEFs to release 1.2's.
+
+=======  ========================  ===================  ==============================================
+release  sign-off level            module               built from
+=======  ========================  ===================  ==============================================
+2.1      ``ttd_partition_fast``    ``ttd_partition``    the grade's RTL, laid out again with spares
+2.1      ``palila_ttd_fast``       ``palila_ttd``       the grade's RTL, against the new partition
+2.2      ``palila_ttd_fast_eco2``  ``palila_ttd``       release 2.1's routed top, in metal alone
+=======  ========================  ===================  ==============================================
+
+Release 2.1 is signed off as release 2.0 was. The grade's rebudget is done
+again only if a port's slack in the first flat run asks for it. The release
+is one clean ``make signoff`` with the release bars and the lock in place
+from its start, and it needs SIGNOFF PASS at all five levels and every own
+check of both grades passing, with release 1.2's listed view comparison
+aside.
+
+Spare group
+~~~~~~~~~~~
+
+Every group holds the same 14 RVT cells, its own tie cell among them.
+
+=================  ============  =====  ==================
+cell               master        count  names
+=================  ============  =====  ==================
+inverter           ``INVx1``     2      ``inv0``, ``inv1``
+2-input NAND       ``NAND2x1``   2      ``nand0``, ``nand1``
+2-input NOR        ``NOR2x1``    2      ``nor0``, ``nor1``
+2-input AND        ``AND2x2``    1      ``and``
+2-input OR         ``OR2x2``     1      ``or``
+AND-OR-invert      ``AOI22x1``   1      ``aoi22``
+OR-AND-invert      ``OAI22x1``   1      ``oai22``
+exclusive OR       ``XOR2x2``    1      ``xor``
+buffer             ``BUFx4``     1      ``buf``
+scan flip-flop     ``SDFHx1``    1      ``flop``
+tie low            ``TIELOx1``   1      ``tie``
+=================  ============  =====  ==================
+
+The group's tie drives every gate input and the flop's D. Gate outputs are
+left open. Each cell is named ``spare_<group>_<cell>``, with the groups
+numbered from 0 in each level (``spare_12_nand1`` is the second NAND of group
+12), so that an ECO script and a frozen list can name the cells.
+
+The mix has a non-inverting AND and OR because the decode of a change is
+mostly AND terms. Built from NAND and inverter pairs, they would take twice
+the cells and twice the stages (DR-27).
+
+No cell of the mix is an ``xp`` size, which the layout's repairs never use
+either. A group with its flop takes 5.83 um of one row (1.57 um2), and 4.48
+um without it.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+A change needs gates near the logic that it changes, so the groups follow
+the logic cells as global placement leaves them. Logic cells here are the
+placed standard cells that are not fixed, without taps, fill, macros and
+partitions. The number of groups is one per 500 of the cells that release
+2.0's layouts hold, since repair adds about a fifth to the cells that global
+placement has: 40 in the partition (20,027 cells) and 19 at the top (9,354
+of its own). The logic cells are split in two across the longer side of
+their spread, in proportion to the groups that each half gets, until every
+part has one group, which goes to the logic cell nearest the middle of its
+part. Two floors apply on top of this:
+
+- At least 1% of the level's cells are spares, counted at 13 cells a group.
+- In the partition, every 30 um x 30 um tile of the core that holds logic
+  cells holds a group. At the top, every 60 um of spine holds a group. Where
+  a tile has none, a group is added at its logic cell nearest the middle of
+  its logic cells, and where a spine segment has none, one is added at the
+  segment's middle.
+
+Groups stay out of the macro halos, the north port-buffer rows and the
+channels, because they go where logic cells stand.
+
+Partition. Forty groups give about 560 spare cells, near 2.8% of the level.
+The 1% floor alone would ask for about 15 groups. The 30 um grid alone would
+give about 9 groups over the roughly 7,950 um2 of the core that cells
+cover, about 126 cells or 0.6%, which is why the grid is only a floor
+(DR-29). Forty groups take about 63 um2, 0.6% of the 10,481 um2 core, so
+utilization stays within 54% +- 3% in the fixed outline.
+
+Top. At the top, nearly all the logic that global placement sees is in the
+west region, since the other cells are fenced there, so the 19 groups by
+density fall in the west end and the decoder area, where the top's control
+logic lies and where a change of the command link or the status word needs
+its gates. The spine adds its floor of one group per 60 um, about 15
+segments. The 1% floor (about 7 groups) is below both. Spine groups stand
+in the spine's southern rows, 14 um below the partitions' edge, away from
+the rows under the partitions' pins, where global routing is tightest, and
+at least 1.5 um off the rows that the clock trunk, its root and its taps
+take later, since a fixed spare there would push a trunk buffer off its
+place.
+
+Insertion and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A scripted step inserts the groups right after global placement and before
+the scan chains are stitched. Each group is put down as one run of cells on
+the row at its centre, and the detailed placer legalizes the spares with the
+rest. After legalization every spare is fixed (placement status ``FIRM``),
+so that later repair, the clock tree and the router leave it where it is.
+The gates and ties are ``dont_touch``. The flop is not, because the clock
+tree builder must be free to drive its clock pin.
+
+Spare flop. It is a scan flop with D tied low. Its clock pin goes on the
+level's clock net before the tree is built, so the tree drives it like every
+other sink. Its scan enable goes on ``scan_en``, whose buffer tree is built
+after the chains. The chains are stitched by location and take the spare
+flops with the rest, so the scan checks hold and a spare flop that a change
+uses is already scanned (DR-28). A group with no other clock sink
+within 50 um has no flop, so that no spare stretches the tree. At the top
+these are the west end's groups, the group of the spine station and the
+first spine group east of the west region. A spine floor group is moved
+along its segment out of the 50 um reach of the station's registers where
+it can be:
+spare flops in the spine changed the station's chains and its clock tap's
+sinks, and in the layouts where they did, a few spine nets came out some
+400 ps slow after global routing.
+
+What an ECO may change
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO on this base may change the connections of spare cells and
+of existing cells, and the wiring. It adds, removes, moves and resizes no
+cell, fill included. A spare gate that a change uses loses its tie. Gates
+that a change leaves dead stay where they are, disconnected or tied.
+
+Verification and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are dead logic. Function, the equivalence of each netlist with the
+grade's RTL, mutants and coverage are the same as in release 2.0, and the
+locked bench runs unchanged. The spares' leakage, and the clock power of the
+spare flops, count against the grade's power goals.
+
+Change 5 (release 2.2): dropped strobes since the last status read
+-------------------------------------------------------------------
+
+Up to release 2.1 ``dropped_strobes`` counts from reset and saturates at 255,
+so once 255 strobes have been dropped software can't tell whether another
+one was. From release 2.2 the count restarts at every ``STATUS`` answered
+``OK``, and each ``STATUS`` reports the strobes dropped since the one
+before. We make the change as ECO 2, the first change in metal alone on
+release 2.1's base. Only ``palila_ttd_fast_eco2`` has it. The 1.2 GHz
+levels and release 2.1 keep the count from reset.
+
+Dropped count
+~~~~~~~~~~~~~
+
+The load edge of a ``STATUS`` is the edge at which the decoder loads the
+payload of a ``STATUS`` answered ``OK`` into the response buffer. The count
+changes as follows:
+
+- At a load edge the count becomes 1 if a strobe is dropped at that edge,
+  and 0 otherwise.
+- At every other edge a dropped strobe adds one, and the count stops at 255,
+  as before.
+- The payload carries the count as it stood before the load edge.
+
+Each dropped strobe is therefore reported by exactly one ``STATUS``
+response while fewer than 255 fall between two reads. A payload of 255
+means 255 or more.
+
+By edge numbers, a ``STATUS`` answered ``OK`` whose header is taken at edge
+``h`` is loaded at edge ``h + 2``, whatever ``rsp_ready`` does, because the
+decoder takes no header while a response is still on the link. A strobe taken by its
+input register at edge ``n`` and dropped is counted at edge ``n + 1``. Unless
+the count saturates first, it is reported by the first ``STATUS`` answered
+``OK`` whose header is taken at an edge ``h >= n``.
+
+Cases:
+
+- A strobe taken at ``h + 1`` is dropped at the load edge itself. It is not
+  in that payload, and the count is 1 after the edge.
+- A ``STATUS`` held on the link by ``rsp_ready`` keeps the payload it was
+  loaded with. Strobes dropped while it waits count toward the next read.
+- A ``STATUS`` answered with a nonzero code (``MALFORMED`` or
+  ``BAD_ADDRESS``) has no payload and leaves the count.
+- ``BEAM_READ`` and ``SUBBAND_READ`` leave the count, although they load the
+  same response word at the same point of the command. The clear must decode
+  ``STATUS`` itself. ``CAL_READ`` and every other command leave it too.
+- With 255 or more drops between two reads the count stops at 255, the next
+  ``STATUS`` reports 255, and the count restarts at its load edge.
+- Reset clears the count, as before.
+
+Nothing else changes at any port. The other status bits, the response
+header and every cycle of the links are those of release 2.1.
+
+Sources
+~~~~~~~
+
+The RTL, bench, model and vector changes of ECO 2 are patches in ``eco2/``.
+They are written against the sources with release 1.1's patches applied,
+because those rewrite the same lines, and make applies them after release
+1.1's to a copy of their own. Only ``palila_ttd_fast_eco2`` and its bench
+use that copy. The copy that release 1.1's patches make also builds the
+1.2 GHz ECO level and the grade's top, so a patch of ECO 2 among them would
+reach release 2.1 and release 1.2 (DR-25).
+
+Layout
+~~~~~~
+
+The ECO starts from release 2.1's routed top and uses spare cells and wiring
+alone. Every cell of release 2.1, fill included, keeps its master, place and
+orientation.
+
+- The change is mapped onto the spare gates of the west end. The decode of a
+  ``STATUS`` answered ``OK`` reads the decoder's ``state_q``, ``code_q`` and
+  ``opcode_q`` registers, and the dropped strobe at the load edge reads
+  ``top_rst_n``, ``strobe_q`` and ``armed_q``. Every register is an SDFH,
+  whose QN gives its complement to the first gate.
+
+  =============  ===========================================================
+  count bits     next state
+  =============  ===========================================================
+  1 to 7         ``d_old & ~status_load``, one AND2 a bit
+  0              ``status_load ? top_rst_n & strobe_q & ~armed_q : d_old``,
+                 an AOI22 and an inverter
+  =============  ===========================================================
+
+  ``d_old`` is release 2.1's next state, its synchronous reset included. The
+  decode takes four NAND2, three NOR2 and an AND2 and NAND2 pair for
+  ``status_load`` and its complement, and the drop a NOR2 and an AND2: 20
+  spares in all. A gate goes to the free spare nearest the cells that it
+  connects, and a count bit's gate goes beside the gate that drives
+  ``d_old``, so that the spare drives the wire to the flop.
+- Every net whose pins changed loses its wires. Only those nets are routed,
+  on M2 to M4, in a scratch design read from the patched DEF in which every
+  other net is special wiring that draws its shapes exactly. Their new wires
+  are spliced into the patched DEF, so no wire of the clock trunk or of any
+  other net can move, and the DEF is checked to differ from release 2.1's
+  in the changed nets alone (DR-26).
+
+The spare assignment is rehearsed on release 2.1's placed top and timed at
+SS before release 2.1's release run. If it misses timing there, the base's
+spare density is changed, not the function of the ECO (DR-27).
+
+Sign-off
+~~~~~~~~
+
+``palila_ttd_fast_eco2`` includes the locked limits of ``palila_ttd_fast``,
+as ``palila_ttd_eco1`` includes those of the 1.2 GHz top, and every target of
+the grade holds. Its partition is release 2.1's, unchanged.
+
+- ``files.synth`` is the patched RTL synthesized again, so that sign-off's
+  equivalence and RTL checks prove the change.
+- The frozen check compares the ECO with release 2.1's routed top. It keeps
+  ports, pins, pin order, outline, base layers and clock tree, and its
+  layers hold every layer that the changed nets don't use, V4 to M9.
+- The clock report is run on release 2.1's top and on the ECO, as for ECO 1.
+  Every partition ``clk`` pin and the top's mean arrival must agree within
+  2 ps.
+- The GDS of releases 2.1 and 2.2 are compared layer by layer, which gives
+  the masks that the change needs.
+- Flat timing runs at all eight placements in both modes.
+
+The patched bench, model and vectors gain these cases: a drop at the load
+edge, two reads with drops between them, a read held under ``rsp_ready``
+backpressure while strobes are dropped, a ``STATUS`` answered ``MALFORMED``
+between drops, beam and subband reads between drops, and saturation between
+reads. The locked bench keeps running unchanged on release 2.1.
+
+Release 2.2 is the release run of release 2.1 with the ECO level added, six
+levels in all.

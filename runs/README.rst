@@ -46,6 +46,13 @@ fourth attempt, port clock branch    bcb5c36    GDS, --only     +24.8     0     
 release 2.0, partition fast          ca2b589    GDS, release    +16.9     0          +10.2           0         0          14.42 mW, 20,027 cells
 release 2.0, top fast                ca2b589    GDS, release    +19.9     0          +13.1           0         0          122.36 mW
 release 2.0, 1.2 GHz levels          ca2b589    GDS, release    +12.5     0          +9.8            0         0          release 1.2's DEFs
+2.1, spine spares with flops         none       GDS, flow       -386.7    -42,527    n/a             0         n/a        station nets low
+2.1, spine spares out of reach       none       GDS, flow       +3.5      0          +14.9           0         n/a        command link inputs
+2.1 candidate, partition             917e602    GDS, sign-off   +29.4     0          +9.5            0         0          14.79 mW, 42 groups
+2.1 candidate, top, 15 ps margin     917e602    GDS, sign-off   +16.0     0          +14.8           0         0          125.52 mW, 33 groups
+2.1 candidate, flat                  917e602    flat timing     +15.2     0          +7.7            n/a       n/a        all eight placements
+ECO 2 rehearsal, placed top          1d57827    clock tree      +28.7     0          +81.9           n/a       n/a        20 spares, new paths
+ECO 2 candidate                      1d57827    ECO, sign-off   +16.0     0          +14.8           0         0          52 nets rerouted
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -67,3 +74,4 @@ Records:
 - 1.4 GHz grade: release 1.2's RTL at 714.3 ps
 - 1.4 GHz grade: layout, rebudget and sign-off
 - Release 2.0
+- Spare cells and ECO 2

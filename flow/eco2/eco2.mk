@@ -43,7 +43,7 @@ ECO2_HOLD       = $(ECO2_PYTHON) scripts/hold_wires.py
 # above keep release 2.1's masks.
 ECO2_SIGNAL_LAYERS := M2-M4
 
-.PHONY: eco2-layout eco2-layout-run gds-eco2 eco2-route-bad-input eco2-layout-force signoff-eco2
+.PHONY: eco2-layout eco2-layout-run gds-eco2 eco2-route-bad-input eco2-layout-force signoff-eco2 eco2-grade-settings
 
 eco2-layout-force:
 
@@ -54,7 +54,12 @@ eco2-layout:
 
 eco2-layout-run: $(ECO2_FINAL)/palila_ttd.gds $(ECO2_FINAL)/palila_ttd.v $(ECO2_FINAL)/eco2_west.png
 
-$(ECO2_LAYOUT)/1_connect.inputs: eco2-layout-force
+# The layout's rules read the top's settings, which must be the grade's.
+eco2-grade-settings:
+	@test "$(TOP_SDC)" = "$(FAST_TOP_SDC)" -a "$(TOP_DIR)" = "$(FAST_TOP_DIR)/place" \
+	  || { echo "eco2 layout: the top's settings are not the grade's, run make eco2-layout"; exit 1; }
+
+$(ECO2_LAYOUT)/1_connect.inputs: eco2-layout-force | eco2-grade-settings
 	@mkdir -p $(@D)
 	@md5sum $(ECO2_START_DB) flow/eco2/1_connect.tcl flow/eco2/logic.tcl $(TOP_LATE_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -67,12 +72,12 @@ $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/changed.nets &: $(ECO2_LAYOUT)/1_conne
 	  || { tail -20 $(ECO2_LAYOUT)/1_connect.log; rm -f $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/changed.nets; exit 1; }
 	@grep '^eco2:' $(ECO2_LAYOUT)/1_connect.log
 
-$(ECO2_LAYOUT)/scratch.def: $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/changed.nets scripts/hold_wires.py
+$(ECO2_LAYOUT)/scratch.def: $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/changed.nets scripts/hold_wires.py | eco2-grade-settings
 	@echo "eco2 layout: 2_hold"
 	@$(ECO2_HOLD) hold --lef $(ECO2_TECH_LEF) --changed $(ECO2_LAYOUT)/changed.nets --output $@ $< \
 	    > $(ECO2_LAYOUT)/hold.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/hold.log; rm -f $@; exit 1; }
 
-$(ECO2_LAYOUT)/routed.def: $(ECO2_LAYOUT)/scratch.def $(ECO2_LAYOUT)/changed.nets flow/eco2/route.tcl
+$(ECO2_LAYOUT)/routed.def: $(ECO2_LAYOUT)/scratch.def $(ECO2_LAYOUT)/changed.nets flow/eco2/route.tcl | eco2-grade-settings
 	@echo "eco2 layout: 3_route"
 	@env ECO2_LEFS='$(ECO2_LEFS)' ECO2_SCRATCH_DEF=$< ECO2_ROUTED_DEF=$@ ECO2_CHANGED_NETS=$(ECO2_LAYOUT)/changed.nets \
 	    ECO2_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) \
@@ -81,7 +86,7 @@ $(ECO2_LAYOUT)/routed.def: $(ECO2_LAYOUT)/scratch.def $(ECO2_LAYOUT)/changed.net
 	@grep -E '^(changed nets routed|router:)' $(ECO2_LAYOUT)/route.log
 
 # The spliced DEF must differ from release 2.1's in the changed nets alone.
-$(ECO2_FINAL)/palila_ttd.def: $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/scratch.def $(ECO2_LAYOUT)/routed.def
+$(ECO2_FINAL)/palila_ttd.def: $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/scratch.def $(ECO2_LAYOUT)/routed.def | eco2-grade-settings
 	@mkdir -p $(@D)
 	@echo "eco2 layout: 4_splice"
 	@$(ECO2_HOLD) splice --lef $(ECO2_TECH_LEF) --scratch $(ECO2_LAYOUT)/scratch.def --routed $(ECO2_LAYOUT)/routed.def \
@@ -90,13 +95,13 @@ $(ECO2_FINAL)/palila_ttd.def: $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/scratch.
 	    > $(ECO2_LAYOUT)/compare.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/compare.log; rm -f $@; exit 1; }
 	@tail -n 2 $(ECO2_LAYOUT)/compare.log
 
-$(ECO2_FINAL)/palila_ttd.v $(ECO2_FINAL)/palila_ttd.spef &: $(ECO2_FINAL)/palila_ttd.def flow/eco2/5_final.tcl
+$(ECO2_FINAL)/palila_ttd.v $(ECO2_FINAL)/palila_ttd.spef &: $(ECO2_FINAL)/palila_ttd.def flow/eco2/5_final.tcl | eco2-grade-settings
 	@echo "eco2 layout: 5_final"
 	@env ECO2_FINAL_DEF=$< ECO2_FINAL_DIR=$(ECO2_FINAL) $(PNR) -log $(ECO2_FINAL)/5_final.log flow/eco2/5_final.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(ECO2_FINAL)/5_final.log; rm -f $(ECO2_FINAL)/palila_ttd.v; exit 1; }
 	@grep -E '^(routing check|stage 5_final)' $(ECO2_FINAL)/5_final.log
 
-$(ECO2_FINAL)/palila_ttd.gds: $(ECO2_FINAL)/palila_ttd.def $(TOP_GDS_FILES) flow/top/merge_gds.py
+$(ECO2_FINAL)/palila_ttd.gds: $(ECO2_FINAL)/palila_ttd.def $(TOP_GDS_FILES) flow/top/merge_gds.py | eco2-grade-settings
 	@rm -f $@
 	@$(TOP_PYTHON) flow/top/merge_gds.py --def $< --top palila_ttd \
 	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(TOP_GDS_FILES)) \
@@ -105,7 +110,7 @@ $(ECO2_FINAL)/palila_ttd.gds: $(ECO2_FINAL)/palila_ttd.def $(TOP_GDS_FILES) flow
 	@tail -1 $(ECO2_FINAL)/gds.log
 
 # The highlight needs the viewer's own session, so the viewer runs offscreen.
-$(ECO2_FINAL)/eco2_west.png: $(ECO2_FINAL)/palila_ttd.def $(ECO2_LAYOUT)/changed.nets flow/eco2/picture.tcl
+$(ECO2_FINAL)/eco2_west.png: $(ECO2_FINAL)/palila_ttd.def $(ECO2_LAYOUT)/changed.nets flow/eco2/picture.tcl | eco2-grade-settings
 	@rm -f $@
 	@ECO2_FINAL_DIR=$(ECO2_FINAL) ECO2_LAYOUT_DIR=$(ECO2_LAYOUT) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -threads $(THREADS) -no_init -no_splash flow/eco2/picture.tcl > $(ECO2_FINAL)/picture.log 2>&1 \
@@ -117,24 +122,29 @@ gds-eco2:
 	@$(MAKE) --no-print-directory eco2-synth
 	@$(MAKE) --no-print-directory eco2-layout
 
-# The splice must refuse a routed scratch design in which a held wire of the
-# clock trunk moved by one track.
+# The splice must refuse a routed scratch design in which the first wire
+# segment of the clock trunk's first net moved up by one M4 track.
+ECO2_BAD_NET := clock_trunk_part0_0_out
+
 eco2-route-bad-input:
 	@mkdir -p $(ECO2_LAYOUT)/bad_input
 	@test -f $(ECO2_LAYOUT)/routed.def || { echo "eco2: no routed scratch design, run make eco2-layout first"; exit 1; }
 	$(ECO2_PYTHON) -c 'import re, sys; \
-	  text = open(sys.argv[1]).read(); \
-	  start = text.index("- clock_trunk_part0_0_out"); \
-	  match = re.compile(r"\( (\d+) (\d+) \)").search(text, start); \
-	  moved = text[:match.start()] + "( %d %s )" % (int(match.group(1)) + 36, match.group(2)) + text[match.end():]; \
-	  open(sys.argv[2], "w").write(moved)' $(ECO2_LAYOUT)/routed.def $(ECO2_LAYOUT)/bad_input/routed.def
+	  lines = open(sys.argv[1], encoding="latin-1", newline="").readlines(); \
+	  first = next(index for index, line in enumerate(lines) if line.strip().startswith("- " + sys.argv[3] + " ")); \
+	  routed = next(index for index in range(first, len(lines)) if "+ ROUTED" in lines[index]); \
+	  lines[routed] = re.sub(r"\( (\d+) (\d+) \)", lambda m: "( %s %d )" % (m.group(1), int(m.group(2)) + 36), lines[routed]); \
+	  open(sys.argv[2], "w", encoding="latin-1", newline="").writelines(lines)' \
+	  $(ECO2_LAYOUT)/routed.def $(ECO2_LAYOUT)/bad_input/routed.def $(ECO2_BAD_NET)
 	@! cmp -s $(ECO2_LAYOUT)/routed.def $(ECO2_LAYOUT)/bad_input/routed.def || { echo "eco2: no trunk wire moved"; exit 1; }
+	@rm -f $(ECO2_LAYOUT)/bad_input/palila_ttd.def
 	@$(ECO2_HOLD) splice --lef $(ECO2_TECH_LEF) --scratch $(ECO2_LAYOUT)/scratch.def \
 	    --routed $(ECO2_LAYOUT)/bad_input/routed.def --output $(ECO2_LAYOUT)/bad_input/palila_ttd.def \
 	    $(ECO2_LAYOUT)/patched.def > $(ECO2_LAYOUT)/bad_input/splice.log 2>&1; status=$$?; \
-	tail -n 3 $(ECO2_LAYOUT)/bad_input/splice.log; \
-	if [ $$status -eq 0 ] || [ -e $(ECO2_LAYOUT)/bad_input/palila_ttd.def ]; then \
-	    echo "eco2: the splice took a moved trunk wire (exit $$status)"; exit 1; fi
+	grep '$(ECO2_BAD_NET)' $(ECO2_LAYOUT)/bad_input/splice.log | head -n 3; tail -n 1 $(ECO2_LAYOUT)/bad_input/splice.log; \
+	if [ $$status -eq 0 ] || [ -e $(ECO2_LAYOUT)/bad_input/palila_ttd.def ] \
+	   || ! grep -q 'held net $(ECO2_BAD_NET)\|$(ECO2_BAD_NET).*differ\|$(ECO2_BAD_NET).*changed' $(ECO2_LAYOUT)/bad_input/splice.log; then \
+	    echo "eco2: the splice took a moved trunk wire, or failed for another cause (exit $$status)"; exit 1; fi
 	@echo "eco2: the splice refuses a moved trunk wire"
 
 # SIGN-OFF

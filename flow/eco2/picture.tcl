@@ -26,6 +26,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 40 [ord::dbu_to_microns [$die yMax]]] -resolution 0.1 {*}$hidden \
+save_image -area [list 0 0 30 [ord::dbu_to_microns [$die yMax]]] -resolution 0.2 {*}$hidden \
   $::env(ECO2_FINAL_DIR)/eco2_west.png
 exit

@@ -126,12 +126,14 @@ HANDOFF_ENTRIES := \
 
 # A flat run with misses is handed off with its verdict. A session that could
 # not run stops handoff-views, which finds no verdict line in its report.
-# handoff-views empties the whole hand-off, so the 1.4 GHz grade is gathered
-# after it.
+# handoff-views empties the whole hand-off, so the 1.4 GHz grade and ECO 2
+# are gathered after it.
 handoff: gds-partition views-partition gds-top gds-eco1
 	@$(MAKE) --no-print-directory flat-timing || echo "handoff: flat timing has misses, see its tables"
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-fast
+	@$(MAKE) --no-print-directory gds-eco2
+	@$(MAKE) --no-print-directory handoff-eco2
 
 handoff-views:
 	@status=0; for input in $(HANDOFF_INPUTS); do \
