@@ -14,6 +14,45 @@ The block is built in ASAP7 as eight placements of one hardened partition
 `palila_ttd` on a south spine and at the west end, in two speed grades:
 1.2 GHz and, since release 2.0, 1.4 GHz.
 
+## Release 2.2: ECO 2 in metal alone (candidate, not released)
+
+ECO 2 changes the dropped count in bits 15:8 of the status word: from
+release 2.2 it counts the strobes dropped since the last `STATUS` answered
+`OK` instead of since reset, so each dropped strobe is reported by exactly
+one `STATUS` while fewer than 255 fall between two reads. It is made on
+release 2.1's routed top with that release's spare cells and new wires
+alone, as the level `palila_ttd_fast_eco2`: no cell is added, moved, removed
+or resized, fill included, and only the 52 nets whose pins changed are
+routed again, on M2 to M4, while every other net keeps its wiring. Nothing
+changes at the pins. The masks to make again are V1, M2, V2, M3, V3 and M4;
+every base layer and V4 to M9 stay release 2.1's. The plan's section
+*Change 5 (release 2.2)* gives the rule and its cases, and the integration
+notes what the ECO changes.
+
+The ECO's candidate, built from commit 1d57827 in a working build, gave
+**SIGNOFF PASS** (30 passed, the frozen check on all 16 items) and passed its
+own checks (record *Spare cells and ECO 2*). Its release run, one `make
+signoff SIGNOFF_FLAGS=--release` of all six levels, is **not made yet**, so
+release 2.2 is not released.
+
+![West end of ECO 2's top: used spares and the dropped count's flops highlighted, the change's nets drawn](doc/images/eco2_west.png)
+
+| target | specification | measured (candidate, working build of 1d57827) | from |
+|---|---|---|---|
+| clock | 1.4 GHz (714.3 ps), setup at SS | top +16.0 ps; the new paths +65.2 ps | sign-off; router's extraction |
+| hold | met at SS and FF | top +14.8 ps; the new paths +73.5 ps (FF) | sign-off; router's extraction |
+| flat timing, all eight placements | met at SS and FF, both modes | setup +15.2 ps (SS), hold +7.7 ps (FF) | flat timing |
+| metal only | no cell added, moved, removed or resized | 0, 0, 0, 0; 52 nets rerouted | sign-off frozen |
+| frozen | ports, pins, pin order, outline, base layers, clock tree, wires of unused layers | held, no exception; V4 to M9 | sign-off frozen |
+| clock unchanged | partition pins and the top's mean within 2 ps of release 2.1 | pins +0.0 ps, mean +0.1 ps | clock compare |
+| masks changed | metal only | V1, M2, V2, M3, V3, M4; no base layer | GDS layer comparison |
+| function | the patched RTL, proved | equivalence and RTL checks passed | sign-off |
+| rehearsal before release 2.1 | meets at SS on 2.1's placed top | +28.7 ps setup, +81.9 ps hold, 20 spares | rehearsal |
+| block power | at most 150 mW (goal) | 125.53 mW | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 and 19 | sign-off |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off |
+| static IR drop | at most 2% at the top | 1.08% | sign-off |
+
 ## Release 2.0: the 1.4 GHz grade
 
 Release 2.0 adds a 1.4 GHz grade (714.286 ps) for the 5.6 GS/s converter,
@@ -214,10 +253,14 @@ ECO's routed DEFs of release 1.1 are recorded by their sha256 in
 ```
 make test        # the bench on the RTL, in Verilator and in the simulator
 make test-fast   # the bench on the 1.4 GHz grade's RTL at its period
-make signoff     # all five levels from synthesis to GDS, the sign-off command and our own checks
+make signoff     # all six levels from synthesis to GDS, the sign-off command and our own checks
 make handoff     # after make signoff: hand-off views of both grades and of release 1.1 in build/handoff
 make eco1-test   # the bench of release 1.1 on the patched copy of the sources
 make gds-eco1    # the ECO of release 1.1 on release 1.0's routed top, to GDS
+make eco2-test   # the bench of release 2.2 on its own patched copy, at the grade
+make eco2-rehearsal  # ECO 2's spares on the grade's top after its clock tree, timed with estimated wires
+make gds-eco2    # ECO 2 on release 2.1's routed top, in metal alone, to GDS
+make spares-fast # the spare cells of both grade levels, read back from their routed DEFs
 ```
 
 `make test` is the test command that CI runs. The project needs the ASAP7
@@ -235,6 +278,8 @@ gives their versions and the step each one runs.
 | `flow/partition/`, `flow/top/` | layout stages, one script each, with a checkpoint after each |
 | `eco/`, `flow/eco1/` | release 1.1: patches of the RTL, bench, model and vectors, and the ECO's layout steps |
 | `designs/`, `flow/fast/` | the 1.4 GHz grade's level descriptions, settings, bench run and own checks |
+| `flow/spares.tcl` | spare cell groups, inserted after global placement in the grade's levels |
+| `eco2/`, `flow/eco2/` | release 2.2: patches of the RTL, bench, model and vectors, the ECO's logic, its held-wire route, checks and hand-off |
 | `budget/` | release 1.0's partition abstract and timing views, which the top is laid out against |
 | `scripts/` | our own checks: floorplan, scan shift, four-state, flat timing, clock, SLVT share, bench figures, gating, view comparison, and the port paths report |
 | `signoff/` | sign-off configurations, the specification's limits, and the pending list |
@@ -245,6 +290,32 @@ gives their versions and the step each one runs.
 | `tools/` | tool commands, synthesis script and equivalence job |
 
 ## Open items
+
+Release 2.2's release run is not made yet: ECO 2 is signed off as a
+candidate in a working build, and the issue of releases 2.1 and 2.2 stays
+open for that run and for `make handoff` in its clone.
+
+Known weaknesses of releases 2.1 and 2.2:
+
+- The grade's top is sensitive to small placement changes in the spine.
+  Over the spare layouts that were tried, its routed setup slack ranged from
+  -386.7 to +26 ps in the router's extraction, with the worst paths between
+  the spine station and the end partitions and on the command link's
+  inputs. The grade's top now repairs to a 15 ps setup margin, and its spine
+  spares stay out of the station registers' reach (record *Spare cells and
+  ECO 2*), but the cause, spine nets left to the lower layers after
+  global routing, is not removed.
+- Every spine group east of the station's reach has no flop, by the plan's
+  50 um rule, so a change in the spine has gates but no spare register
+  there. The north port-buffer rows hold no spares; their buffers are 127 um
+  from the nearest group.
+- The ECO's route holds the clock trunk's wide spacing with keep-outs grown
+  around its wires in the scratch design. The router reports 459 markers
+  between held wires and those keep-outs, which are not part of the layout
+  and are not judged; the router's check of the spliced layout found no
+  marker, and sign-off's DRC of the ECO passed.
+- ECO 2's spares were picked nearest first, one gate at a time. No other
+  assignment was timed.
 
 Known weaknesses of release 2.0:
 
@@ -263,6 +334,7 @@ Known weaknesses of release 2.0:
   state exposes a lost reset of the lane's new holding flag.
 - The grade's bench runs at six lanes only. Its refresh at four lanes (539
   cycles, 576 allowed) is in the specification but no own check reads it.
+  From release 2.1 on, `make test-lanes4-fast` reads it in `make signoff`.
 - Flat hold through `rdo<i>_ready` is +10.2 to +20.1 ps at FF, 8 to 13 ps
   less than in the grade's first layout, whose hold repair on those inputs
   came out heavier.
