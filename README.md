@@ -292,8 +292,8 @@ gives their versions and the step each one runs.
 ## Open items
 
 Release 2.2's release run is not made yet: ECO 2 is signed off as a
-candidate in a working build, and the issue of releases 2.1 and 2.2 stays
-open for that run and for `make handoff` in its clone.
+candidate in a working build, and release 2.2 waits for that run and for
+`make handoff` in its clone.
 
 Known weaknesses of releases 2.1 and 2.2:
 
