@@ -27,4 +27,3 @@ set spares [get_cells spare_*]
 set flops [get_cells spare_*_flop]
 puts "spare cells: [llength $spares], flops: [llength $flops]"
 report_power -instances $spares -digits 6 > $::env(SPARE_POWER_REPORT).cells
-report_power -digits 6 > $::env(SPARE_POWER_REPORT).level

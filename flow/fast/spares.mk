@@ -56,4 +56,9 @@ spares-power-fast:
 	@mkdir -p $(SPARES_DIR)
 	$(call spare_power,$(SPARES_RAM_LEFS),$(SPARES_RAM_LIBS),$(SPARES_PART).def,$(SPARES_PART).spef,$(FAST_PART_SDC),partition_power)
 	$(call spare_power,$(FAST_PART_DIR)/views/ttd_partition.lef,$(FAST_PART_DIR)/views/ttd_partition_TT.lib,$(SPARES_TOP).def,$(SPARES_TOP).spef,$(FAST_TOP_SDC),top_power)
-	@for level in partition top; do echo "$$level:"; grep -E '^Total' $(SPARES_DIR)/$${level}_power.cells $(SPARES_DIR)/$${level}_power.level; done
+	@for level in partition top; do \
+	  awk -v level=$$level '$$5 ~ /^spare_/ { cells++; total += $$4; leakage += $$3; if ($$5 ~ /_flop$$/) flops += $$4 } \
+	    END { if (cells == 0) { print level ": no spare cells in the power report"; exit 1 } \
+	          printf "%s: %d spare cells, %.4f mW, of which flops %.4f mW, leakage %.4f uW\n", \
+	                 level, cells, total * 1e3, flops * 1e3, leakage * 1e6 }' $(SPARES_DIR)/$${level}_power.cells || exit 1; \
+	done
