@@ -198,3 +198,34 @@ and M4:
 
 M1 keeps its shapes: the vias' M1 enclosures on the spare pins lie inside
 the pins. The masks to make again are V1, M2, V2, M3, V3 and M4.
+
+On the routed ECO, in the router's extraction, the new paths have +65.2 ps
+of setup at SS (bit 6) and +73.5 ps of hold at FF (bit 2), against the
+rehearsal's +28.7 and +81.9 ps on the placed top with estimated wires.
+
+``make own-checks-eco2`` ran the top's checks on the ECO with release 2.1's
+partition. Flat timing at all eight placements in both modes gave the same
+worst paths as release 2.1: setup +15.2 ps (SS, func) and hold +7.7 ps (FF,
+func). The clock compare found every partition ``clk`` pin where release
+2.1 has it and the top's mean arrival 0.1 ps later:
+
+::
+
+    u_part0/clk pin            357.0    357.0     +0.0  pass
+    ...
+    u_part7/clk pin            343.3    343.3     +0.0  pass
+    top flops, mean            541.0    541.1     +0.1  pass
+    clock compare: every arrival within the limit
+
+Scan shift ran through all eight chains of the ECO's top, the patched bench
+passed its 24 runs with the six dropped-count cases, the four-lane run gave
+539 cycles, the four-state run ended with no unknown, and release 2.1's RTL
+failed the new cases in status bits 15:8 alone. The splice refused a routed
+scratch design with one trunk wire moved by a track, and the GDS comparison
+named 17 base layers and no metal layer as changed on a copy of the top
+with one cell moved by a site.
+
+Not run yet: the release run of release 2.2, ``make handoff`` in a release
+clone, and the ECO level's record check against the new rows of
+``runs/signoff.csv``, which its candidate run wrote.
+

@@ -53,6 +53,9 @@ release 2.0, 1.2 GHz levels          ca2b589    GDS, release    +12.5     0     
 2.1 candidate, flat                  917e602    flat timing     +15.2     0          +7.7            n/a       n/a        all eight placements
 ECO 2 rehearsal, placed top          1d57827    clock tree      +28.7     0          +81.9           n/a       n/a        20 spares, new paths
 ECO 2 candidate                      1d57827    ECO, sign-off   +16.0     0          +14.8           0         0          52 nets rerouted
+release 2.1, partition fast          1d57827    GDS, release    +29.4     0          +9.5            0         0          14.79 mW, 42 groups
+release 2.1, top fast                1d57827    GDS, release    +16.0     0          +14.8           0         0          125.52 mW, 33 groups
+release 2.1, 1.2 GHz levels          1d57827    GDS, release    +12.5     0          +9.8            0         0          release 1.2's DEFs
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -75,3 +78,4 @@ Records:
 - 1.4 GHz grade: layout, rebudget and sign-off
 - Release 2.0
 - Spare cells and ECO 2
+- Release 2.1

@@ -53,6 +53,48 @@ release 2.2 is not released.
 | coverage | 90% of lines and branches | 100% and 100% | sign-off |
 | static IR drop | at most 2% at the top | 1.08% | sign-off |
 
+## Release 2.1: spare cells
+
+Release 2.1 is the 1.4 GHz grade laid out again with spare cells in both
+levels, as the base for changes in metal alone. Each group holds 14 RVT
+cells with a tie of its own (two inverters, two NAND2, two NOR2, an AND2, an
+OR2, an AOI22, an OAI22, an XOR2, a BUFx4 and a scan flop), inserted after
+global placement where the logic lies, then legalized and fixed. The
+partition holds 42 groups (588 cells, 2.86%), and the top 33 (449 cells,
+4.59%), 18 of them in the west end where its control logic lies and 15
+along the spine. The spare flops are on the clock tree, `scan_en` and the
+chains. Function, pins, outlines, budgets and the clock trunk are release
+2.0's; the plan's section *Change 4 (release 2.1): spare cells* gives the
+rules.
+
+Release 2.1 is commit 1d57827. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it, with the lock in place, built all five levels
+and gave **SIGNOFF PASS** at each, the lock check passing at every level,
+and every own check of both grades passed but release 1.2's listed view
+comparison (record *Release 2.1*). Its layouts of the grade are those of
+the candidate runs, byte for byte in the DEFs.
+
+| target | specification | measured (release run of 1d57827) | from |
+|---|---|---|---|
+| clock | 1.4 GHz (714.3 ps), setup at SS with 5% OCV and 25 ps | partition +29.4 ps, top +16.0 ps | sign-off |
+| hold | met at SS and FF, 8 ps | partition +9.5 ps, top +14.8 ps (FF) | sign-off |
+| flat timing, all eight placements | met at SS and FF, both modes | setup +15.2 ps (SS), hold +7.7 ps (FF) | flat timing |
+| port budgets | the grade's, unchanged | met, no rebudget | sign-off |
+| clock insertion at every flop | at most 595 ps at SS | 548.1 ps | clock report |
+| partition clock pins | the same arrival | 343.1 to 358.3 ps at SS | clock report |
+| partition power | at most 17.5 mW (goal) | 14.79 mW (release 2.0: 14.42), spares 0.10 mW | sign-off, spares power |
+| block power | at most 150 mW (goal) | 125.52 mW (release 2.0: 122.36), spares 0.84 mW | sign-off, spares power |
+| spares | at least 1% of each level's cells | 2.86% partition, 4.59% top | spares check |
+| spare floors | a group per 30 x 30 um tile with logic, per 60 um of spine | met at both levels | spares check |
+| farthest logic cell from a group | | 17.1 um partition, 38.3 um top (127.4 um to the north port buffers) | spares check |
+| partition utilization | 54% +- 3% in release 1.0's outline | 54.3% | top floorplan |
+| full refresh | at most 405 cycles at six lanes, 576 at four | 375 and 539 | bench |
+| strobe to bank select | at most 6 cycles, same cycle in all eight | 4 cycles, all eight together | bench |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 26 and 19, top 28 and 19 | sign-off |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off |
+| static IR drop | at most 1% partition, 2% top | 0.26% + 1.08% | sign-off |
+| 1.2 GHz netlists and DEFs | release 1.2's byte for byte | equal | release 1.2 check |
+
 ## Release 2.0: the 1.4 GHz grade
 
 Release 2.0 adds a 1.4 GHz grade (714.286 ps) for the 5.6 GS/s converter,
@@ -221,13 +263,19 @@ release 1.0. The view of the gated partition is drawn by
 `flow/partition/picture_gates.tcl` from the partition's final layout, which
 the release run of f2fbd8b rebuilt unchanged, with the 55 clock gates
 highlighted: the lanes' and the ring's in the middle, and each SRAM's gate at
-its macro's clock pin.
+its macro's clock pin. The view of ECO 2's west end is drawn by
+`flow/eco2/picture.tcl` from the ECO's final layout of the working build of
+1d57827: the 30 um west of u_part0 over the full height, with the 20 spares
+that the ECO uses and the eight flops of the dropped count highlighted and
+the ECO's new nets drawn, over the fixed cells of release 2.1.
 
 ## Rebuilding a release
 
-Release 2.0 rebuilds from its commit with `make signoff THREADS=4
-SIGNOFF_FLAGS=--release`, which builds both grades, all five levels, side
-by side. The older releases rebuild from their own commits, but the lock
+Releases 2.1 and 2.0 rebuild from their commits with `make signoff
+THREADS=4 SIGNOFF_FLAGS=--release`, which builds both grades, all five
+levels, side by side; from the commit after release 2.1's on, the same
+command adds ECO 2, the sixth level. Run it in a clone that has the
+project lock beside it, so that the lock check runs at every level. The older releases rebuild from their own commits, but the lock
 that `signoff` compares has since gained the grade's two limits files, so
 those are taken from main into the older checkout first (release 1.1's
 bench and vector patches, which the lock also holds, are unchanged since):
