@@ -79,15 +79,15 @@ port, fixed, and held with both of its nets (08f7327). The die grows from
 readout budget leaves for buffer and stub. On the same routed layout the
 sizes compared as follows (router's extraction, SS):
 
-==========  ===================  ====================
-buffer      ``rdo7_ready`` slack  ``rdo7_data[0]`` slack
-==========  ===================  ====================
-BUFx4       -6.4 ps              +88.9 ps
-BUFx2       +2.2 ps              +90.5 ps
-BUFx3       +4.1 ps              +95.1 ps
-BUFx4f      +3.7 ps              +96.5 ps
-BUFx6f      +4.8 ps              +98.6 ps
-==========  ===================  ====================
+==========  ======================  ========================
+buffer      ``rdo7_ready`` slack    ``rdo7_data[0]`` slack
+==========  ======================  ========================
+BUFx4       -6.4 ps                 +88.9 ps
+BUFx2       +2.2 ps                 +90.5 ps
+BUFx3       +4.1 ps                 +95.1 ps
+BUFx4f      +3.7 ps                 +96.5 ps
+BUFx6f      +4.8 ps                 +98.6 ps
+==========  ======================  ========================
 
 After: electrical passes (14 of 14 items with the pending row removed). The
 routed picture of the strip is ``doc/images/top_north_strip.png``.
