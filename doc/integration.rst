@@ -506,9 +506,10 @@ spare flops                     42                  20
 spare power, TT                 0.10 mW             0.05 mW
 ==============================  ==================  ==================
 
-The figures are those of the candidate run (run record *Spare cells and
-ECO 2*). Timing, clock and power at the release run are in the run record
-*Release 2.1*.
+Release 2.1 is commit 1d57827. The figures are those of the candidate run
+(run record *Spare cells and ECO 2*), whose DEFs the release run matched
+byte for byte. Timing, clock and power at the release run are in the run
+record *Release 2.1*.
 
 Release 2.2: ECO 2, in metal alone
 ----------------------------------
@@ -536,3 +537,8 @@ unchanged                every base layer (M1 included), V4 to M9
 The clock tree's cells, places and wires are release 2.1's. ``make
 handoff`` puts the ECO's top beside the grade's, in
 ``palila_ttd_2.2/``: its GDS, netlists, parasitics and constraints.
+
+Release 2.2 is commit be7cbb1. Its release run gave SIGNOFF PASS at all six
+levels, the ECO's frozen check passing with no exception, and the clock
+compare against release 2.1 moved every partition ``clk`` pin by +0.0 ps and
+the top's mean register arrival by +0.1 ps (run record *Release 2.2*).

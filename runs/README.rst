@@ -56,6 +56,9 @@ ECO 2 candidate                      1d57827    ECO, sign-off   +16.0     0     
 release 2.1, partition fast          1d57827    GDS, release    +29.4     0          +9.5            0         0          14.79 mW, 42 groups
 release 2.1, top fast                1d57827    GDS, release    +16.0     0          +14.8           0         0          125.52 mW, 33 groups
 release 2.1, 1.2 GHz levels          1d57827    GDS, release    +12.5     0          +9.8            0         0          release 1.2's DEFs
+release 2.2, ECO 2 top               be7cbb1    ECO, release    +16.0     0          +14.8           0         0          52 nets rerouted
+release 2.2, grade levels            be7cbb1    GDS, release    +16.0     0          +9.5            0         0          release 2.1's DEFs
+release 2.2, 1.2 GHz levels          be7cbb1    GDS, release    +12.5     0          +9.8            0         0          release 1.2's DEFs
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -79,3 +82,4 @@ Records:
 - Release 2.0
 - Spare cells and ECO 2
 - Release 2.1
+- Release 2.2

@@ -14,7 +14,7 @@ The block is built in ASAP7 as eight placements of one hardened partition
 `palila_ttd` on a south spine and at the west end, in two speed grades:
 1.2 GHz and, since release 2.0, 1.4 GHz.
 
-## Release 2.2: ECO 2 in metal alone (candidate, not released)
+## Release 2.2: ECO 2 in metal alone
 
 ECO 2 changes the dropped count in bits 15:8 of the status word: from
 release 2.2 it counts the strobes dropped since the last `STATUS` answered
@@ -29,15 +29,19 @@ every base layer and V4 to M9 stay release 2.1's. The plan's section
 *Change 5 (release 2.2)* gives the rule and its cases, and the integration
 notes what the ECO changes.
 
-The ECO's candidate, built from commit 1d57827 in a working build, gave
-**SIGNOFF PASS** (30 passed, the frozen check on all 16 items) and passed its
-own checks (record *Spare cells and ECO 2*). Its release run, one `make
-signoff SIGNOFF_FLAGS=--release` of all six levels, is **not made yet**, so
-release 2.2 is not released.
+Release 2.2 is commit be7cbb1. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it, with the lock in place, built all six levels
+and gave **SIGNOFF PASS** at each, the lock check passing at every level
+and the ECO's frozen check passing on all 16 items with no exception. Every
+own check of both grades and both ECOs passed but release 1.2's listed view
+comparison, and `make handoff` in the same checkout put the ECO's views
+beside the grade's (record *Release 2.2*). The ECO's DEF and netlists equal
+those of its candidate run in a working build of 1d57827 (record *Spare
+cells and ECO 2*), and the other levels' those of release 2.1.
 
 ![West end of ECO 2's top: used spares and the dropped count's flops highlighted, the change's nets drawn](doc/images/eco2_west.png)
 
-| target | specification | measured (candidate, working build of 1d57827) | from |
+| target | specification | measured (release run of be7cbb1) | from |
 |---|---|---|---|
 | clock | 1.4 GHz (714.3 ps), setup at SS | top +16.0 ps; the new paths +65.2 ps | sign-off; router's extraction |
 | hold | met at SS and FF | top +14.8 ps; the new paths +73.5 ps (FF) | sign-off; router's extraction |
@@ -47,7 +51,7 @@ release 2.2 is not released.
 | clock unchanged | partition pins and the top's mean within 2 ps of release 2.1 | pins +0.0 ps, mean +0.1 ps | clock compare |
 | masks changed | metal only | V1, M2, V2, M3, V3, M4; no base layer | GDS layer comparison |
 | function | the patched RTL, proved | equivalence and RTL checks passed | sign-off |
-| rehearsal before release 2.1 | meets at SS on 2.1's placed top | +28.7 ps setup, +81.9 ps hold, 20 spares | rehearsal |
+| rehearsal before release 2.1 | meets at SS on 2.1's placed top | +28.7 ps setup, +81.9 ps hold, 20 spares | rehearsal, working build of 1d57827 |
 | block power | at most 150 mW (goal) | 125.53 mW | sign-off |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 and 19 | sign-off |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off |
@@ -338,10 +342,6 @@ gives their versions and the step each one runs.
 | `tools/` | tool commands, synthesis script and equivalence job |
 
 ## Open items
-
-Release 2.2's release run is not made yet: ECO 2 is signed off as a
-candidate in a working build, and release 2.2 waits for that run and for
-`make handoff` in its clone.
 
 Known weaknesses of releases 2.1 and 2.2:
 
