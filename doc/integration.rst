@@ -128,9 +128,12 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the registers of its
 level, as the sign-off command measures it once the tree is built, and not
-from the clock port. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
-load 4 fF. Setup has 25 ps of uncertainty and hold 8 ps, and cells and wires
-are derated by 5% either way, the SRAMs by 10%.
+from the clock port. The SDC files take that arrival from the sign-off
+command's SDC procedures (``at_mean_arrival``), found through ``signoff`` on
+``PATH`` or ``signoff_home``, so a session that reads them needs that
+command. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF.
+Setup has 25 ps of uncertainty and hold 8 ps, and cells and wires are
+derated by 5% either way, the SRAMs by 10%.
 
 Top, ``palila_ttd``:
 
@@ -401,9 +404,11 @@ integration:
 - The timing views are the grade's own. The partition's Liberty at SS, TT
   and FF belongs to ``ttd_partition_fast`` and is not comparable with
   ``ttd_partition``'s.
-- A refresh's response comes two cycles later, 375 cycles after its header
-  at six lanes (Palila-TTD interface notes, *1.4 GHz grade*). Every other
-  port behaves cycle for cycle as in release 1.1.
+- A refresh's response and its stream's first beat come two cycles later,
+  375 and 374 cycles after its header at six lanes, and ``armed`` is set one
+  edge later after the stream's last beat, which ``STATUS``, the strobe gate
+  and the ``BUSY`` check show (Palila-TTD interface notes, *1.4 GHz
+  grade*).
 - Power rises with the clock (below).
 
 Top, ``palila_ttd_fast``, in ps:

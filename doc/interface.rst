@@ -156,7 +156,9 @@ which compute their 128 element words into their shadow banks with the subband
 table as it stands. The response follows when the last words are written. The
 top then sets ``streaming``. Every partition streams its shadow bank, and when
 none reports ``spo_busy`` any more the top clears ``streaming`` and sets
-``armed``.
+``armed``. ``streaming`` clears and ``armed`` is set at edge ``t + 3`` (``t +
+4`` in the 1.4 GHz grade), where ``t`` is the edge that takes the last beat of
+the last stream.
 
 A strobe is taken by its input register at edge ``n``. If ``armed`` is set in
 cycle ``n + 1``, the strobe is forwarded. ``armed`` clears and the top's copy
@@ -177,11 +179,11 @@ Where requests meet:
   than the start beat, and where both arrive in one cycle they apply the switch
   first. Either way the refresh writes the new shadow bank, which is the bank
   that was active before the switch.
-- A strobe in the cycle that the last stream ends (``armed`` being set) finds
-  ``armed`` still clear and is dropped.
+- A strobe taken before that edge finds ``armed`` clear and is dropped.
 - A refresh completion and a strobe never interact, since the strobe can only
   pass after the stream, which follows the completion.
-- A ``REFRESH`` while ``streaming`` is set gets ``BUSY`` and changes nothing.
+- A ``REFRESH`` whose header is taken at edge ``h`` gets ``BUSY`` if
+  ``streaming`` is set in cycle ``h + 1``, and changes nothing.
   A ``REFRESH`` while ``armed`` is set is carried out and clears ``armed``. The
   tiles' copy of the shadow bank is then rewritten by the new stream.
 - No switch can take effect during a stream, so a held readout beat never sees
@@ -232,8 +234,8 @@ A stream is 256 beats, element 0 half 0 first, then element 0 half 1, element
 1 half 0 and so on. ``rdo<i>_data`` holds bits 63:0 (half 0) or 127:64 (half 1)
 of the element word, and ``rdo<i>_addr`` is ``{bank, element, half}`` with the
 bank that the stream reads. A beat stays on the port, unchanged, until it is
-taken. With ``rdo<i>_ready`` high throughout, the stream's beats come in 256
-consecutive cycles. ``rdo<i>_bank`` is a level outside the handshake, and the
+taken. With ``rdo<i>_ready`` high from the stream's first beat to its last, the
+stream's beats come in 256 consecutive cycles. ``rdo<i>_bank`` is a level outside the handshake, and the
 tiles must switch to the bank it names in the cycle that it changes.
 
 While ``rdo<i>_ready`` is low the stream waits, and so do ``armed`` and any
@@ -258,14 +260,20 @@ zero), the calibration assembly, the lanes, the readout buffer and the stream.
 It clears no SRAM: the calibration words and both code banks keep their
 contents.
 
-During reset ``cmd_ready``, ``rsp_valid``, ``rdo<i>_valid`` are low,
-``rsp_data``, ``rdo<i>_data`` and ``rdo<i>_addr`` are zero, and ``rdo<i>_bank``
-shows bank A (0) from the partition's first reset edge. A word taken at the
-edge that samples ``rst_n`` low is lost with the rest of the decoder's state. A
-beat that a tile had not taken is withdrawn. In the first cycle with ``rst_n``
-sampled high (edge ``m``), the top leaves reset at edge ``m + 1``, and
-``cmd_ready`` is high from then on. A command taken at that first edge is
-carried out normally.
+Let ``n`` be the first edge that samples ``rst_n`` low and ``m`` the first that
+samples it high again. During reset ``cmd_ready`` and ``rsp_valid`` are low and
+``rsp_data`` is zero in cycles ``n + 1`` to ``m``, and ``rdo<i>_valid`` is low
+and ``rdo<i>_data`` and ``rdo<i>_addr`` are zero in cycles ``n + 3`` to ``m +
+2``, so no port offers a transfer at an edge that clears the logic behind it.
+``rdo<i>_bank`` shows bank A (0) from the partition's first reset edge. A word
+taken at the edge that samples ``rst_n`` low is lost with the rest of the
+decoder's state. A ``CAL_WRITE`` whose last word is taken at edge ``k`` is
+written if ``rst_n`` is sampled high at edges ``k`` and ``k + 1``. Otherwise it
+is lost and has no response. A beat that a tile had not taken is withdrawn. The
+top leaves reset at edge ``m + 1``, and ``cmd_ready`` is high from then on. A
+command taken at edge ``m + 1``, the first that can take one, is carried out
+normally. A strobe taken at edge ``m`` finds ``armed`` clear, so it is dropped
+and counted. One taken at an edge from ``n`` to ``m - 1`` is lost.
 
 Partition ports
 ---------------
@@ -326,7 +334,8 @@ later.
 -------------
 
 ``palila_ttd_fast`` and ``ttd_partition_fast`` have the ports, pins, outline
-and cycle behaviour given above, with ``clk`` at 1.4 GHz (714.286 ps), the
+and cycle behaviour given above, with the grade's edges where they are named,
+and ``clk`` at 1.4 GHz (714.286 ps), the
 5.6 GS/s converter clock divided by four. The number formats keep their
 meaning in units of the converter sample, so the coarse step is 178.57 ps
 and the frequency unit 341.80 kHz. A user of the ports sees these timing
@@ -343,9 +352,11 @@ differences:
   readout's and the response link's handshakes are unchanged: a beat or word
   is taken at an edge where valid and ready are both high.
 - A refresh's response comes two cycles later, 375 cycles after its
-  accepted header at six lanes (405 allowed). This is the only latency that
-  the grade adds at a top port. Inside the block ``spo_busy`` also falls one
-  cycle later after a stream's last beat, which no top port sees.
+  accepted header at six lanes (405 allowed), and its stream starts two
+  cycles later with it: the first beat comes 374 cycles after the header.
+- ``armed`` is set one edge later after the last beat, at edge ``t + 4``
+  (*Refresh, streams and the switch*), which ``STATUS``, the strobe gate and
+  the ``BUSY`` check show.
 
 The timing views of ``ttd_partition_fast`` are the grade's own and are not
 comparable with those of ``ttd_partition``.

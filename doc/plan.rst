@@ -646,14 +646,17 @@ into the word count by up to 33 ps.
 Cycle behaviour
 ~~~~~~~~~~~~~~~
 
-Every port behaves cycle for cycle as in release 1.1. The strobe reaches the
-bank select in exactly 4 cycles in all eight partitions, a stream takes 256
-cycles with ``rdo<i>_ready`` held high, ``cmd_ready`` is low in the cycle
-after a packet's last word, a response's words come back to back, and every
-response word is the same. The locked bench, with release 1.1's bench and
-vector patches, runs unchanged at the grade's period. Latency grows only
-where no port sees it cycle by cycle, and in the refresh, whose response may
-come later within its limit of 405 cycles at six lanes.
+Every port behaves as in release 1.1 but in a refresh. Its response and its
+stream's first beat come two cycles later, 375 and 374 cycles after the
+header at six lanes (the response's limit is 405), and ``armed`` is set one
+edge later after the stream's last beat, which ``STATUS``, the strobe gate
+and the ``BUSY`` check show. The strobe reaches the bank select in exactly 4
+cycles in all eight partitions, a stream takes 256 cycles with
+``rdo<i>_ready`` held high, ``cmd_ready`` is low in the cycle after a
+packet's last word, a response's words come back to back, and every response
+word is the same. The locked bench, with release 1.1's bench and vector
+patches, runs unchanged at the grade's period. All other added latency is
+inside the block.
 
 Power
 ~~~~~
@@ -719,15 +722,17 @@ popped at ``e + 3``, and the entry can be read into again at ``e + 4``. That
 is release 1.2's three cycles plus one for the registered ready, so the
 grade's buffer has four entries and issues a read while buffered and
 in-flight beats number fewer than four. With ``rdo_ready`` held high a
-stream takes 256 consecutive cycles, and its first beat appears in the same
-cycle as at 1.2 GHz. Each register added between the code-store address
+stream takes 256 consecutive cycles, and its first beat comes two cycles
+later than at 1.2 GHz, as the refresh's response does. Each register added between the code-store address
 and the acceptance that the readout sees would add an entry, which is why
 no stage is added behind the code-store read.
 
 ``finish`` (last beat taken) is known one edge after the take, so
 ``spo_busy`` falls one cycle later than at 1.2 GHz and the top's
-``streaming`` and ``armed`` follow a cycle later. No top port sees this:
-``armed`` still waits for all eight streams, and the locked bench passes.
+``streaming`` and ``armed`` follow a cycle later, at edge ``t + 4`` after
+the edge ``t`` that takes the last beat. ``STATUS``, the strobe gate and the
+``BUSY`` check show this. ``armed`` still waits for all eight streams, and
+the locked bench passes.
 
 Command and response links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -226,8 +226,8 @@ module palila_ttd (
 
   // PARTITIONS
   // Chain c enters partition 0 from scan_in[c] and leaves partition 7 to
-  // scan_out[c]. The top's own flip-flops join the chains ahead of partition 0
-  // when scan is inserted.
+  // scan_out[c]. Scan insertion stitches the top's own flip-flops in after
+  // partition 7, between u_part7/scan_out[c] and the scan_out[c] port buffer.
   logic [7:0] scan_chain [9];
 
   assign scan_chain[0] = scan_in;

@@ -105,8 +105,9 @@ Release 2.0 adds a 1.4 GHz grade (714.286 ps) for the 5.6 GS/s converter,
 built as two more levels beside the 1.2 GHz ones: `palila_ttd_fast` with
 eight placements of `ttd_partition_fast`. The grade has release 1.1's
 function and release 1.2's clock gating in release 1.0's outlines, pins,
-floorplan and bump plan, and its ports behave cycle for cycle as before but
-for a refresh's response, which comes two cycles later. Its pipeline is
+floorplan and bump plan, and its ports behave as before but in a refresh:
+its response and its stream come two cycles later, and `armed` is set one
+edge later after the stream's last beat. Its pipeline is
 selected by the `TTD_FAST` define when a level is built, so the 1.2 GHz
 levels keep release 1.2's netlists and routed DEFs byte for byte (`make
 check-release-1.2`). The plan's section *Change 3* gives the added stages,
