@@ -37,13 +37,15 @@ help:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # Both levels from the sources to GDS, the sign-off command at each level, and
 # our own checks, then the same for the ECO's top, and the check that their
-# netlists and DEFs are still release 1.2's. Every step runs, and the target
-# fails if any of them failed.
+# netlists and the partition's DEF are still release 1.2's. Every step runs,
+# and the target fails if any of them failed. Since the tops' routed ECO
+# repairs hold in shift, the two tops' DEFs are no longer release 1.1's, so
+# check-budget-defs is no longer a step (see the README).
 SIGNOFF_STEPS := test test-lanes4 four-state signoff-partition check-partition-abstract sram-clocks-bad-input \
                  compare-views compare-views-bad-input \
                  gating-check gating-check-bad-input signoff-top \
                  check-floorplan-placed own-checks scan-shift own-checks-bad-input \
-                 eco1-test eco1-four-state signoff-eco1 check-budget-defs check-budget-defs-bad-input \
+                 eco1-test eco1-four-state signoff-eco1 \
                  own-checks-eco1 scan-shift-eco1 own-checks-eco1-bad-input \
                  check-release-1.2 check-release-1.2-bad-input
 

@@ -43,8 +43,11 @@ if {[llength $srams]} {
 }
 
 # MODE
-# The chains shift in this mode, so scan_en is held at 1.
-set_case_analysis 1 [get_ports scan_en]
+# The chains shift in this mode. scan_en is not held: a tester changes it
+# between the last shift and the capture, at the shift clock, so it is timed
+# as data from its port to every scan flip-flop's scan enable and every
+# clock gate's test enable, under the 3 ns budget below. With the enable
+# free, both inputs of each scan flip-flop are timed at 10 ns.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

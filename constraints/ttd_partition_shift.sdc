@@ -40,8 +40,11 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # MODE
-# The chains shift in this mode, so scan_en is held at 1.
-set_case_analysis 1 [get_ports scan_en]
+# The chains shift in this mode. scan_en is not held: a tester changes it
+# between the last shift and the capture, at the shift clock, so it is timed
+# as data from its port to every scan flip-flop's scan enable and every
+# clock gate's test enable, under the budgets below. With the enable
+# free, both inputs of each scan flip-flop are timed at 10 ns.
 
 # PORT DRIVERS AND LOADS
 # Timing views of the block are written with sdc_without_drivers set, because
@@ -54,9 +57,10 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # ALL PORTS
-# Shift runs at 100 MHz, and no hop between the top and a partition, or
-# between two partitions, needs more than 1 ns. Every port gets the top's
-# 3 ns each way, which leaves both sides about 4 ns.
+# Shift runs at 100 MHz, and no hop of the chains or the spine between the
+# top and a partition, or between two partitions, needs more than 1 ns.
+# Every port gets the top's 3 ns each way, which leaves both sides about
+# 4 ns, and scan_en more, below.
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
@@ -66,3 +70,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # Hold from rdo_ready is kept 20 ps inside, as in func, since the first flat
 # run missed it by 3.8 ps in shift too.
 set_input_delay {*}$outside -min -20 [get_ports rdo_ready]
+
+# scan_en runs from the top's west port through the top's enable tree to all
+# eight partitions, which takes up to 1.9 ns at SS to u_part7 in the 1.2 GHz
+# top and 2.2 ns in the 1.4 GHz one (flat timing of the routed tops). The
+# partition therefore takes it 2.5 ns after the top's 3 ns.
+set_input_delay {*}$outside -max 5500 [get_ports scan_en]

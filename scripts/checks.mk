@@ -141,8 +141,9 @@ clock-report: $(CHK_TIMING_INPUTS)
 	  CHK_PROPAGATED=1 CHK_INSERTION_LIMIT_PS=$(CHK_INSERTION_LIMIT_PS) CHK_SKEW_LIMIT_PS=$(CHK_SKEW_LIMIT_PS) \
 	  CHK_INSERTION_CORNERS='$(CHK_INSERTION_CORNERS)' CHK_SDC_FILES='$(CHK_SDC_FILES)')
 
-# The flat check must fail where the clock is cut to 300 ps, and where a
-# partition's parasitics are missing.
+# The flat check must fail where the clock is cut to 300 ps, where a
+# partition's parasitics are missing, and in shift where scan_en is held at
+# 1, which leaves the enable no timed path.
 flat-timing-bad-input: $(CHK_TIMING_INPUTS)
 	@mkdir -p $(CHK_BAD)
 	sed -E 's/-period [0-9.]+ /-period 300 /' $(CHK_SDC_func) > $(CHK_BAD)/fast_func.sdc
@@ -163,7 +164,16 @@ flat-timing-bad-input: $(CHK_TIMING_INPUTS)
 	grep 'missing input' $(CHK_BAD)/flat_missing.log \
 	  || { echo "flat timing ran without a partition's parasitics (exit $$status)"; exit 1; }; \
 	[ $$status -ne 0 ] || { echo "flat timing exited 0 without a partition's parasitics"; exit 1; }
-	@echo "flat timing fails on both bad inputs"
+	{ cat $(CHK_SDC_shift); echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(CHK_BAD)/held_shift.sdc
+	@env CHK_CORNER=SS CHK_MODE=shift CHK_SDC=$(CHK_BAD)/held_shift.sdc CHK_PROPAGATED=$(CHK_PROPAGATED) \
+	  CHK_TOP_NETLIST=$(CHK_TOP_NETLIST) CHK_PART_NETLIST=$(CHK_PART_NETLIST) \
+	  CHK_TOP_SPEF=$(call CHK_SPEF,palila_ttd,SS,$(CHK_TOP_LEVEL)) CHK_PART_SPEF=$(call CHK_SPEF,ttd_partition,SS,$(CHK_PART_LEVEL)) \
+	  CHK_REPORT=$(CHK_BAD)/flat_held.txt $(call CHK_STA,$(CHK_FLAT_THREADS)) scripts/flat_timing.tcl \
+	  > $(CHK_BAD)/flat_held.log 2>&1; status=$$?; \
+	grep '^FAIL  setup scan_en' $(CHK_BAD)/flat_held.txt \
+	  || { echo "flat timing passed a scan_en held at 1 in shift (exit $$status)"; exit 1; }; \
+	[ $$status -ne 0 ] || { echo "flat timing failed a held scan_en but exited 0"; exit 1; }
+	@echo "flat timing fails on all three bad inputs"
 
 # The clock report must take a clock-path slew limit from the SDC and fail
 # where the tree is over it, and fail without the top's netlist.

@@ -94,6 +94,38 @@ foreach owner $partitions {
     }
 }
 
+# SCAN ENABLE
+# In shift, scan_en is data at the shift clock: it runs from its port through
+# the top's enable tree and each partition's to every scan flip-flop's scan
+# enable and every clock gate's test enable. Its worst setup and hold are
+# judged, and its latest and earliest arrival at those pins is given from
+# the port. In func it is held low, and nothing is reported.
+if {$mode eq "shift"} {
+    set scan_en [get_ports scan_en]
+    foreach {delay check} {max setup min hold} {
+        incr misses [judge "$check scan_en" [worst $delay -from $scan_en]]
+    }
+    foreach {delay word} {max latest min earliest} {
+        set ends [find_timing_paths -path_delay $delay -from $scan_en -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set best {}
+        foreach path_end $ends {
+            set points [get_property $path_end points]
+            set span [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+            if {$best eq {} || ($delay eq "max" ? $span > [lindex $best 0] : $span < [lindex $best 0])} {
+                set best [list $span [get_full_name [get_property $path_end endpoint]]]
+            }
+        }
+        if {$best eq {}} {
+            say "FAIL  scan_en reaches no timed pin"
+            incr misses
+        } else {
+            say [format "scan_en  %-8s %8.1f ps from the port, at %s, of %d timed pins" \
+                     $word [lindex $best 0] [lindex $best 1] [llength $ends]]
+        }
+    }
+}
+
 # WHOLE DESIGN
 # The groups above cover every path, since each one starts or ends at a
 # register or a port. The design's worst paths are compared as a cross-check.

@@ -1,12 +1,16 @@
 # RELEASE 1.2 NETLISTS AND DEFS
 # The 1.2 GHz levels are built from the same sources as the 1.4 GHz grade,
-# with the grade's define off, so their synthesized netlists and routed DEFs
-# must stay byte-equal to those of release 1.2's release run. The record
-# holds their sha256, named by their paths inside the build folder.
+# with the grade's define off, so their synthesized netlists and the
+# partition's routed DEF must stay byte-equal to those of release 1.2's
+# release run. The record holds their sha256, named by their paths inside
+# the build folder. It also holds the two tops' routed DEFs, which the
+# check took in too until the tops' routed ECO came to repair hold in shift;
+# RELEASE_12_FILES='$(RELEASE_12_ALL)' checks all six on an older build.
 RELEASE_12_RECORD := scripts/release_1.2.sha256
-RELEASE_12_FILES  := ttd_partition/synth/ttd_partition.v palila_ttd/synth/palila_ttd.v \
+RELEASE_12_ALL    := ttd_partition/synth/ttd_partition.v palila_ttd/synth/palila_ttd.v \
                      palila_ttd_eco1/synth/palila_ttd.v ttd_partition/final/ttd_partition.def \
                      palila_ttd/final/palila_ttd.def palila_ttd_eco1/final/palila_ttd.def
+RELEASE_12_FILES  ?= $(filter-out palila_ttd/final/palila_ttd.def palila_ttd_eco1/final/palila_ttd.def,$(RELEASE_12_ALL))
 RELEASE_12_CHECKS := $(BUILD)/checks
 RELEASE_12_BAD    := $(RELEASE_12_CHECKS)/bad_input/release_1.2
 RELEASE_PYTHON    ?= python3
@@ -28,15 +32,15 @@ release_12_compare = mkdir -p $(dir $(2)) && : > $(2) && status=0 && for file in
 check-release-1.2:
 	@$(call release_12_compare,$(BUILD),$(RELEASE_12_CHECKS)/release_1.2.txt)
 
-# The six files are copied with one byte of the top's netlist changed, which
-# the check must name alone. The changed file is then removed, and the check
-# must name it as missing, again alone.
+# The checked files are copied with one byte of the top's netlist changed,
+# which the check must name alone. The changed file is then removed, and the
+# check must name it as missing, again alone.
 release_12_expect = ($(call release_12_compare,$(RELEASE_12_BAD)/build,$(RELEASE_12_BAD)/$(1).txt)) \
   > $(RELEASE_12_BAD)/$(1).log 2>&1; status=$$?; cat $(RELEASE_12_BAD)/$(1).log; \
   [ $$status -ne 0 ] || { echo "check-release-1.2 passed the $(1) file"; exit 1; }; \
   [ "$$(grep -c ': FAIL' $(RELEASE_12_BAD)/$(1).txt)" -eq 1 ] \
     && grep -q '/build/palila_ttd/synth/palila_ttd.v: FAIL, $(2)' $(RELEASE_12_BAD)/$(1).txt \
-    && [ "$$(grep -c ': equal to release 1.2' $(RELEASE_12_BAD)/$(1).txt)" -eq 5 ] \
+    && [ "$$(grep -c ': equal to release 1.2' $(RELEASE_12_BAD)/$(1).txt)" -eq $(words $(wordlist 2,99,$(RELEASE_12_FILES))) ] \
     || { echo "check-release-1.2 failed, but not on the $(1) file alone"; exit 1; }
 
 check-release-1.2-bad-input:
@@ -61,7 +65,7 @@ release-1.2-record:
 	   echo "# in the release run of release 1.2 (commit f2fbd8b, make signoff THREADS=4"; \
 	   echo "# from an empty build folder), written by make release-1.2-record from that"; \
 	   echo "# run's build folder. Paths are inside the build folder."; \
-	   cd $(RELEASE_12_BUILD) && sha256sum $(RELEASE_12_FILES); } > $(RELEASE_12_RECORD).new \
+	   cd $(RELEASE_12_BUILD) && sha256sum $(RELEASE_12_ALL); } > $(RELEASE_12_RECORD).new \
 	    || { rm -f $(RELEASE_12_RECORD).new; echo "release 1.2 record: a file is missing"; exit 1; }
 	@mv $(RELEASE_12_RECORD).new $(RELEASE_12_RECORD)
 	@cat $(RELEASE_12_RECORD)

@@ -46,7 +46,11 @@ FAST_TOP_PART_LIB_FAST ?= $(FAST_PART_DIR)/views/ttd_partition_FF.lib
 # extraction over the spare layouts that were tried, against +24.8 ps for
 # release 2.0. The repairs after the clock tree, after global routing and
 # on the routed top therefore work to a setup margin of 15 ps at the grade.
-FAST_TOP_LAYOUT = TOP_CHAIN_STATIONS=1 TOP_SCAN_HELD_UM=60 TOP_SETUP_MARGIN=15
+#
+# The grade's top meets hold in shift at sign-off, and ECO 2 is made on its
+# routed layout of release 2.1 in metal alone, so its routed ECO takes no
+# shift repair.
+FAST_TOP_LAYOUT = TOP_CHAIN_STATIONS=1 TOP_SCAN_HELD_UM=60 TOP_SETUP_MARGIN=15 TOP_SHIFT_SDC=
 
 FAST_TOP_VARS = $(FAST_TOP_LAYOUT) $(FAST_TOP_SPARES) SYN_TOP_OUT=$(FAST_TOP_DIR)/synth SYN_TOP_SDC=$(FAST_TOP_SDC) SYN_DEFINES=$(FAST_DEFINE) \
   SYN_TOP_RTL="$(ECO1_SYNTH_RTL)" TOP_NETLIST=$(FAST_TOP_DIR)/synth/palila_ttd.v TOP_SDC=$(FAST_TOP_SDC) \

@@ -44,6 +44,25 @@ if {[worst_slack -max] < $::env(TOP_SETUP_MARGIN) || [worst_slack -min] < 0} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT)]
 }
+
+# SHIFT HOLD
+# In shift, scan_en is data at the shift clock, and its tree ends on the
+# scan enables of the top's registers, whose clocks can arrive later than
+# the mean that its budget counts from. Where a top names its shift
+# constraints, they replace the func ones for a hold repair of that mode
+# alone, and the func ones come back for the checks and reports below.
+if {$::env(TOP_SHIFT_SDC) ne ""} {
+  unset_case_analysis [get_ports scan_en]
+  read_sdc $::env(TOP_SHIFT_SDC)
+  puts [format "shift: worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  if {[worst_slack -min] < 0} {
+    repair_routed_timing -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) \
+      -extract_args [list -ext_model_file $rules] \
+      -route_args [list -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT)]
+    puts [format "shift: after repair, worst hold %.1f ps" [worst_slack -min]]
+  }
+  read_constraints
+}
 filler_placement $::env(TOP_FILL_CELLS)
 
 # CHECKS

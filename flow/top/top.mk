@@ -150,6 +150,10 @@ TOP_SETUP_MARGIN     := 0
 TOP_AREA_PER_PERIOD  := 30
 TOP_HOLD_MARGIN      := 10
 
+# The routed ECO repairs hold in shift too, with these constraints, where
+# scan_en misses it. An empty setting leaves shift to sign-off alone.
+TOP_SHIFT_SDC        ?= constraints/palila_ttd_shift.sdc
+
 # ROUTING AND FILL
 TOP_ROUTE_TIME_LIMIT := 1800
 TOP_FILL_CELLS       := $(foreach vt,$(TOP_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
@@ -177,7 +181,7 @@ TOP_FILES_6_cts    := $(TOP_DIR)/5_dpl.odb flow/top/6_cts.tcl
 TOP_FILES_7_grt    := $(TOP_CTS_DIR)/6_cts.odb flow/top/7_grt.tcl
 TOP_FILES_8_drt    := $(TOP_ROUTE_DIR)/7_grt.odb flow/top/8_drt.tcl
 TOP_FILES_9_fill   := $(TOP_ROUTE_DIR)/8_drt.odb flow/top/9_fill.tcl
-TOP_FILES_10_eco   := $(TOP_ROUTE_DIR)/9_fill.odb flow/top/10_eco.tcl
+TOP_FILES_10_eco   := $(TOP_ROUTE_DIR)/9_fill.odb flow/top/10_eco.tcl $(TOP_SHIFT_SDC)
 TOP_FILES_11_final := $(TOP_ROUTE_DIR)/10_eco.odb flow/top/11_final.tcl
 
 TOP_SETTINGS_6_cts := TOP_TRUNK_BUFFER TOP_TRUNK_SEGMENT_UM TOP_TRUNK_LAYERS TOP_TRUNK_WIDTH TOP_TRUNK_SPACING \
@@ -186,7 +190,7 @@ TOP_SETTINGS_6_cts := TOP_TRUNK_BUFFER TOP_TRUNK_SEGMENT_UM TOP_TRUNK_LAYERS TOP
 TOP_SETTINGS_7_grt := TOP_TAP_DELAY
 TOP_SETTINGS_8_drt := TOP_ROUTE_TIME_LIMIT
 TOP_SETTINGS_9_fill := TOP_FILL_CELLS
-TOP_SETTINGS_10_eco := TOP_TAP_DELAY TOP_ROUTE_TIME_LIMIT TOP_FILL_CELLS
+TOP_SETTINGS_10_eco := TOP_TAP_DELAY TOP_ROUTE_TIME_LIMIT TOP_FILL_CELLS TOP_SHIFT_SDC
 TOP_SETTINGS_11_final := TOP_BUMP_PITCH_UM TOP_BUMP_PAD_UM
 
 export TOP_CTS_DIR TOP_ROUTE_DIR TOP_FINAL_DIR TOP_PART_LIB_FAST $(TOP_LATE_SETTINGS) \
