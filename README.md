@@ -316,6 +316,14 @@ make gds-eco2    # ECO 2 on release 2.1's routed top, in metal alone, to GDS
 make spares-fast # the spare cells of both grade levels, read back from their routed DEFs
 ```
 
+On every landing, CI (`.ci/run`) runs `make test` and the other bench runs,
+sign-off's lock, design, bench, coverage and mutants groups at all six
+levels, each ECO level on its own patched copy of the sources, and
+sign-off's early check at all six: on the placed DEFs of both partitions
+and on the synthesized netlists of both tops and both ECO tops. It also
+takes the partition through global placement for equivalence, scan and
+floorplan checks.
+
 `make test` is the test command that CI runs. The project needs the ASAP7
 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Verilator,
 KLayout, and the machine's `signoff` command, which is the project's sign-off:
