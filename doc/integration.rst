@@ -161,7 +161,8 @@ ports                            dir    func, max / min  shift, max / min
 ``spo_*``                        out    480 / 0          3000 / 0
 ``rdo_ready``                    in     315 / -20        3000 / -20
 ``rdo_*`` outputs                out    315 / 0          3000 / 0
-``scan_en``, ``scan_in``         in     480 / 0          3000 / 0
+``scan_en``                      in     480 / 0          5500 / 0
+``scan_in``                      in     480 / 0          3000 / 0
 ``scan_out``                     out    480 / 0          3000 / 0
 ===============================  =====  ===============  ===============
 
@@ -232,7 +233,9 @@ return from ``u_part7`` therefore ends on a register input rather than on
 the port.
 
 - Shift runs at 100 MHz with ``scan_en`` high. Every port then has 3 ns
-  each way.
+  each way at the top. ``scan_en`` is timed in shift as data, from its
+  port to every scan enable and clock-gate test enable (section *Scan
+  enable in shift*).
 - Each partition chain holds 573 or 574 flip-flops, and the top adds 170 or
   171 of its own. The whole chains hold 4,754 to 4,763 (release run).
 - ASAP7 scan flip-flops have only ``QN``, so a chain inverts at every stage.
@@ -437,7 +440,8 @@ ports                             dir    func, max / min     shift, max / min
 ``spo_*``                         out    412 / 0             3000 / 0
 ``rdo_ready``                     in     273 / -20           3000 / -20
 ``rdo_*`` outputs                 out    273 / 0             3000 / 0
-``scan_en``, ``scan_in``          in     412 / 0             3000 / 0
+``scan_en``                       in     412 / 0             5500 / 0
+``scan_in``                       in     412 / 0             3000 / 0
 ``scan_out``                      out    500 / 0             3000 / 0
 ================================  =====  ==================  ================
 
@@ -547,3 +551,40 @@ Release 2.2 is commit be7cbb1. Its release run gave SIGNOFF PASS at all six
 levels, the ECO's frozen check passing with no exception, and the clock
 compare against release 2.1 moved every partition ``clk`` pin by +0.0 ps and
 the top's mean register arrival by +0.1 ps (run record *Release 2.2*).
+
+Scan enable in shift
+--------------------
+
+From commit baa306a on, ``scan_en`` is timed in ``shift`` as data at the
+10 ns clock, from its port to every scan flip-flop's scan enable, every
+clock gate's test enable and the SRAMs' enable logic; no constraint holds
+it at 1. The top gives it 3000 ps each way from the mean clock arrival, as
+every port in ``shift``. The partition takes it 5500 ps after its own mean,
+since the top's enable tree reaches the far partitions up to about 2 ns
+after the top's port at SS. In ``func`` it stays held at 0.
+
+A tester that changes ``scan_en`` between the last shift and the capture
+can count on the figures below, which flat timing gives from the top's
+port to the farthest and the nearest timed pin, across both levels. The
+latest pin is in ``u_part7``: the test enable of its calibration clock gate
+at 1.2 GHz, a scan enable of its subband ring in the grade. The earliest
+are scan enables of the top's table registers next to the port.
+
+=========================  ===============  ===============  ==============  ==============
+level                      latest, SS       earliest, FF     setup, SS       hold, FF
+=========================  ===============  ===============  ==============  ==============
+``palila_ttd``             2320.8 ps        75.7 ps          +4446.0 ps      +18.5 ps
+``palila_ttd_eco1``        2321.2 ps        75.8 ps          +4445.4 ps      +17.7 ps
+``palila_ttd_fast``        2476.2 ps        92.4 ps          +4272.8 ps      +18.7 ps
+``palila_ttd_fast_eco2``   2476.2 ps        92.5 ps          +4272.8 ps      +18.7 ps
+=========================  ===============  ===============  ==============  ==============
+
+Setup and hold are the worst slacks of paths from ``scan_en`` in flat
+timing. The 1.2 GHz top's routed ECO repairs its hold in ``shift`` (20
+hold buffers in the west end): without them ``scan_en`` missed hold by
+15.7 ps at FF at sign-off, into table registers whose clocks arrive after
+the mean that its budget counts from. That changes the routed DEFs of
+``palila_ttd`` and ``palila_ttd_eco1``, which are no longer release 1.2's;
+their synthesized netlists, the partition, and the layouts of the 1.4 GHz
+grade, ECO 2 included, are unchanged. Figures of the run of commit dc19019
+(run record *scan_en timed in shift*).

@@ -43,7 +43,10 @@ clock-domain crossing.
 
 The design has two modes. In ``func`` the clock runs at 833.333 ps. In
 ``shift`` the scan enable ``scan_en`` is 1 and ``clk`` runs at 10 ns. Capture
-runs in ``func``. Every flip-flop is a scan flip-flop. Each partition has eight
+runs in ``func``. In ``shift`` the constraints time ``scan_en`` as data at the
+10 ns clock, from its port to every scan enable and test enable, so that its
+change between the last shift and the capture is bounded (Palila-TTD
+integration notes, *Scan enable in shift*). Every flip-flop is a scan flip-flop. Each partition has eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. At the top, chain ``c``
 enters partition 0 from ``scan_in[c]`` and passes partitions 0 to 7 in turn, as
 the RTL wires them. From partition 7 it returns along the spine through the
@@ -588,8 +591,10 @@ The grade's pipeline is selected by the define when a level is built. Each
 change is written as ```ifdef TTD_FAST`` with release 1.2's text unchanged
 in the other branch, so the 1.2 GHz levels (``ttd_partition``,
 ``palila_ttd``, ``palila_ttd_eco1``) keep their synthesized netlists and
-routed DEFs byte for byte. ``make check-release-1.2`` compares them with
-release 1.2's by sha256. Clock, modes, ports, pins, port prefixes, ``LANES``
+the partition's routed DEF byte for byte, and ``make check-release-1.2``
+compares them with release 1.2's by sha256. The tops' routed DEFs stayed
+release 1.2's until their routed ECO came to repair hold in ``shift``
+(Palila-TTD integration notes, *Scan enable in shift*). Clock, modes, ports, pins, port prefixes, ``LANES``
 (6) and the cell ceilings (48,000 and 20,000) are unchanged.
 
 The number formats keep their meaning in units of the converter sample.
@@ -807,7 +812,8 @@ every target of the grade holds as it stands (period, port budgets,
 insertion, skew, SLVT, IR drop, the power goals of 17.5 and 150 mW,
 utilization, a refresh of at most 405 cycles at six lanes, and a strobe of
 exactly 4 cycles). The 1.2 GHz levels are not laid out again, and ``make
-check-release-1.2`` still holds their netlists and DEFs to release 1.2's.
+check-release-1.2`` holds their netlists and the partition's DEF to
+release 1.2's.
 
 =======  ========================  ===================  ==============================================
 release  sign-off level            module               built from

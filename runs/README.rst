@@ -59,6 +59,9 @@ release 2.1, 1.2 GHz levels          1d57827    GDS, release    +12.5     0     
 release 2.2, ECO 2 top               be7cbb1    ECO, release    +16.0     0          +14.8           0         0          52 nets rerouted
 release 2.2, grade levels            be7cbb1    GDS, release    +16.0     0          +9.5            0         0          release 2.1's DEFs
 release 2.2, 1.2 GHz levels          be7cbb1    GDS, release    +12.5     0          +9.8            0         0          release 1.2's DEFs
+scan_en free, tops of 8c07790        8c07790    timing, --only  +27.6     0          -15.7           n/a       n/a        21 endpoints miss
+scan_en timed, 1.2 GHz levels        dc19019    GDS, sign-off   +12.7     0          +9.8            0         0          20 hold buffers
+scan_en timed, grade levels          dc19019    GDS, sign-off   +16.0     0          +9.5            0         0          8c07790's DEFs
 ===================================  =========  ==============  ========  =========  ==============  ========  =========  ==================
 
 Records:
@@ -83,3 +86,4 @@ Records:
 - Spare cells and ECO 2
 - Release 2.1
 - Release 2.2
+- scan_en timed in shift

@@ -57,6 +57,46 @@ cells and ECO 2*), and the other levels' those of release 2.1.
 | coverage | 90% of lines and branches | 100% and 100% | sign-off |
 | static IR drop | at most 2% at the top | 1.08% | sign-off |
 
+## scan_en timed in shift
+
+From commit baa306a on, the shift constraints time `scan_en` as data at
+the 10 ns clock, from its port to every scan enable and clock-gate test
+enable; the partition takes it 5.5 ns after the clock, since the top's
+enable tree takes up to 2.2 ns to the far partitions. The 1.2 GHz top's
+routed ECO repairs hold in `shift` with 20 hold buffers in the west end,
+where the enable reached table registers with late clocks 15.7 ps too
+early. The routed DEFs of `palila_ttd` and `palila_ttd_eco1` are therefore
+no longer release 1.2's; their synthesized netlists and the partition are
+release 1.2's, and the grade's routed DEFs, ECO 2's included, equal those
+built from 8c07790 byte for byte.
+
+One `make signoff THREADS=4 SIGNOFF_FLAGS=--record` of commit dc19019 gave
+**SIGNOFF PASS** at all six levels (record *scan_en timed in shift*).
+Flat timing, from the top's port across both levels:
+
+| level | sign-off | `scan_en` latest at a pin (SS) | earliest (FF) | flat setup (SS) | flat hold (FF) |
+|---|---|---|---|---|---|
+| `palila_ttd` | PASS, 29 | 2320.8 ps | 75.7 ps | +4446.0 ps | +18.5 ps |
+| `palila_ttd_eco1` | PASS, 30 | 2321.2 ps | 75.8 ps | +4445.4 ps | +17.7 ps |
+| `palila_ttd_fast` | PASS, 29 | 2476.2 ps | 92.4 ps | +4272.8 ps | +18.7 ps |
+| `palila_ttd_fast_eco2` | PASS, 30 | 2476.2 ps | 92.5 ps | +4272.8 ps | +18.7 ps |
+
+The partitions met sign-off alone (PASS, 29 and 28), with `scan_en` at
++3.8 and +3.9 ns of setup at SS and +65 and +53 ps of hold at FF.
+
+`make check-budget-defs`, and `make check-release-1.2` with
+`RELEASE_12_FILES` naming all six files, hold the tops' routed DEFs to
+releases 1.1 and 1.2. They run on builds of commit 96a9338 and earlier and
+passed last in release 2.2's release run; `make signoff` no longer runs the
+first, and runs the second on the three netlists and the partition's DEF.
+
+Not done or not checked: the partitions' timing views are written in
+`func`, where `scan_en` is held, so sign-off of a top times the enable up
+to the partitions' pins and not through them; only flat timing covers the
+whole path. No release was made of this change and `make handoff` was not
+run, so the hand-offs of releases 2.1 and 2.2 still hold shift constraints
+that hold `scan_en` at 1.
+
 ## Release 2.1: spare cells
 
 Release 2.1 is the 1.4 GHz grade laid out again with spare cells in both
@@ -434,7 +474,8 @@ Known weaknesses of release 1.2:
 - The gate enables' test-enable pins have no timed path in `func`, where
   `scan_en` is held low. With `scan_en` released against the functional
   clock they would miss setup by about 234 ps at SS; the scan enable only
-  changes in `shift`, at 10 ns.
+  changes in `shift`, at 10 ns, where it is timed (section *scan_en timed
+  in shift*).
 
 - Flat timing of the ECO's top gives setup +2.8 ps at SS, on `rsp_ready`
   into the response buffer's first word, against +9.8 ps in release 1.1 and
