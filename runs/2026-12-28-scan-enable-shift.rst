@@ -150,3 +150,9 @@ What stayed as it was. The grade's routed DEFs and routed netlist, and ECO
 change (sha256). ``make check-release-1.2`` found the three synthesized
 netlists and the partition's DEF equal to release 1.2's; with all six
 files it found the two tops' DEFs changed, as the repair makes them.
+
+The run took 261 minutes (it shared the machine with a CI dry run for its
+first 37) and ended with status 2 from one own check alone: release 1.2's
+view comparison, the listed miss ``views-budget``. Every other step
+passed, each own check's bad inputs included; flat timing passed at SS and
+FF at all four tops and failed on its three bad inputs at each.
