@@ -179,7 +179,8 @@ Where requests meet:
   than the start beat, and where both arrive in one cycle they apply the switch
   first. Either way the refresh writes the new shadow bank, which is the bank
   that was active before the switch.
-- A strobe taken before that edge finds ``armed`` clear and is dropped.
+- A strobe taken from a refresh's start edge to edge ``t + 2`` (``t + 3`` in
+  the 1.4 GHz grade) finds ``armed`` clear and is dropped.
 - A refresh completion and a strobe never interact, since the strobe can only
   pass after the stream, which follows the completion.
 - A ``REFRESH`` whose header is taken at edge ``h`` gets ``BUSY`` if
